@@ -100,8 +100,8 @@ model:
 
 test: ci-flow
 	@set -e; for script in model/test_*.py; do echo "== $$script"; $(PYTHON) $$script; done
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
-	signoff run $(SIGNOFF) --early $(BUILD)/3_1_global.odb
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_test
+	signoff run $(SIGNOFF) --early $(BUILD)/3_1_global.odb --out build/signoff_early
 	PLACED=$(BUILD)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@if PLACED=$(BUILD)/3_1_global.odb CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_faults.log 2>&1; then \
@@ -122,7 +122,7 @@ include mk/dft.mk
 # the whole block from a clean checkout to GDS, then sign-off and the project's own scripts
 .PHONY: signoff picture
 signoff: place
-	$(MAKE) --no-print-directory backend
+	$(MAKE) --no-print-directory backend power-sources
 	signoff run $(SIGNOFF)
 	$(MAKE) --no-print-directory backend-checks test-scripts
 	$(MAKE) --no-print-directory dft-checks SCAN_DB=$(BACKEND_FINAL)/6_final.odb

@@ -301,3 +301,39 @@ from the project's root as sign-off does, with ``+period_ns`` last.
 ``tb/run_bench.sh config window`` runs only the named runs. It prints each
 run's verdict, time and figures, and fails when the runs take more than 40 s
 together.
+
+Coverage
+--------
+
+Sign-off's coverage check builds the bench with line and branch coverage and
+merges every run. It counts each instance's module once, both arms of every
+``if`` and ``?:`` and every case item. On the RTL of the freeze it measured
+99.2% of lines (878 of 885) and 98.8% of branches (334 of 338), against 90%
+for each. The points not reached are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - point
+     - why no run reaches it
+   * - ``core_config``, deferred swap
+     - ``if (swap_later)``, taken
+     - no run asks for a swap while a band switch is under way, so the
+       deferred swap is not tested
+   * - ``core_config``, switch waiting
+     - ``if (band_write)``, taken
+     - no run writes ``BAND`` again while a switch waits for its prefetch
+   * - ``core_config``, switch applied
+     - ``if (queue_next)``, taken
+     - no run writes ``BAND`` during a prefetch, so a queued second switch is
+       not tested
+   * - ``reset_synchronizer``
+     - ``scan_mode ? async_rst_n``, taken
+     - scan mode is held at 0 in every run; the scan shift test drives it on
+       the netlist
+
+These three configuration cases are behaviour that the interface document
+specifies and no run checks; they stay listed as untested.
+
+``make test`` runs the check in CI.

@@ -91,17 +91,212 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# clock gates onto the register tree
+# the builder hangs every clock gate on a small tree of its own, whose end came
+# about 50 ps after the register leaves, so the gated branches launched late into
+# the modulator's loop. Each gate moves to the register-tree net whose arrival,
+# plus the gate's own branch and a little wire, meets the registers' mean.
+sta::worst_slack_cmd max
+set slow_corner [lindex $corners 0]
+proc arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> path_corner]} continue
+    if {$path_corner ne $corner} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+proc mean_arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set time [arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# registers below a net, through tree buffers but not through clock gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} continue
+    if {[string match BUF* $master]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend found {*}[registers_below [$out getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc tree_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend nets {*}[tree_below [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# the trunk is the net that the buffer at the core_clk pin drives
+set trunk ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set trunk [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$trunk eq "" || $trunk eq "NULL"} {
+  error "no buffer at the core_clk pin"
+}
+set tree_nets {}
+foreach net [tree_below $trunk] {
+  if {[llength [registers_below $net]]} {
+    lappend tree_nets $net
+  }
+}
+set register_pins {}
+foreach iterm [registers_below $trunk] {
+  lappend register_pins [get_pins [[$iterm getInst] getName]/CLK]
+}
+set register_mean [mean_arrival $register_pins $slow_corner]
+if {$register_mean eq ""} {
+  error "no register of the core_clk tree has a propagated arrival"
+}
+puts [format "cts: core_clk register mean %.1f ps over %d pins at %s" $register_mean [llength $register_pins] $slow_corner]
+
+set taps {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set time [arrival $driver_pin $slow_corner]
+  if {$time eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  lappend taps [list $net $time $x $y]
+}
+
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set gated_iterm [$inst findITerm GCLK]
+  set gated_net [$gated_iterm getNet]
+  if {[$clock_iterm getNet] eq "NULL" || $gated_net eq "NULL"} continue
+  set clock_pin [get_pins [$inst getName]/CLK]
+  set input_time [arrival $clock_pin $slow_corner]
+  set sink_pins {}
+  foreach iterm [registers_below $gated_net] {
+    lappend sink_pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+  set sink_mean [mean_arrival $sink_pins $slow_corner]
+  if {$input_time eq "" || $sink_mean eq ""} {
+    error "clock gate [$inst getName] has no propagated arrival"
+  }
+  set branch [expr {$sink_mean - $input_time}]
+  set target [expr {$register_mean - $branch}]
+  lassign [$clock_iterm getAvgXY] found gate_x gate_y
+  set best ""
+  set best_score Inf
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    # about 0.25 ps a micron on M5 for a tree buffer's load
+    set estimate [expr {$time + 2.0 + 0.25 * $distance}]
+    set score [expr {abs($target - $estimate) + 0.1 * $distance}]
+    if {$estimate <= $target + 5.0 && $score < $best_score} {
+      set best_score $score
+      set best [list $net $estimate $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: %-40s kept, branch %.1f ps needs a tap before %.1f ps" [$inst getName] $branch $target]
+    continue
+  }
+  lassign $best net estimate distance
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  incr moved_gates
+  puts [format "cts: %-40s in %6.1f -> %6.1f ps on %-32s %5.1f um, branch %5.1f ps, sinks were %6.1f ps" \
+    [$inst getName] $input_time $estimate [$net getName] $distance $branch $sink_mean]
+}
+
+# the gates' own tree, left without loads but its dummy loads, goes
+set removed 1
+set removed_buffers 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    set dummies {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] || [llength [$net getBTerms]]} {
+        if {[string match clkbuf_*_core_clk [$inst getName]]} {
+          puts "cts: [$inst getName] kept, it drives [lmap item $loads {[$item getInst] getName}]"
+        }
+        continue
+      }
+    }
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+    set removed 1
+  }
+}
+puts "cts: $moved_gates clock gates on the register tree, $removed_buffers unloaded tree buffers removed"
+estimate_parasitics -placement
+
 puts "before repair"
-report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+write_db $build/4_1_tree.odb
 
 # repair at the slow and fast corners
-# the hold margin covers the difference between placement estimates and the
-# extracted parasitics that sign-off reads
+# setup repair takes the worst tenth of the violating endpoints, no last gasp and
+# at most 600 moves: with every endpoint it ran past 100 minutes on paths that
+# only the RTL can mend. The hold margin covers the difference between placement
+# estimates and the extracted parasitics that sign-off reads.
 source [file join [file dirname [info script]] slvt_guard.tcl]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -max_iterations 600 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

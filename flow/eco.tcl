@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # repair on the extracted parasitics
 global_route -start_incremental
 source [file join [file dirname [info script]] slvt_guard.tcl]
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
 # only new and resized cells move

@@ -46,7 +46,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] slvt_guard.tcl]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# setup repair stops after 100 moves, since what is left is the modulator loop
+repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -max_iterations 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

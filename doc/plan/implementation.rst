@@ -323,6 +323,14 @@ across their whole width; a macro grid adds M5 straps over each macro and
 connects them to the bars and to M6. The grid stage fails unless each supply
 is one connected piece.
 
+The chip's bumps stand 40 um apart for each rail, in both directions, each
+centred on an M9 strap of its rail: VDD on every other VDD strap, VSS on every
+other VSS strap, with the VSS rows 20 um north of the VDD rows. A bump's pad is
+16 um wide and joins the strap under it over that width. The static drop is
+judged at SS with each bump fed at three points along its strap, 7 um apart,
+which ``scripts/bump_sources.tcl`` derives from the grid (18 VDD and 13 VSS
+bumps land on the L).
+
 Clock tree plan
 ~~~~~~~~~~~~~~~
 
@@ -333,6 +341,16 @@ macros' clock pins are taken off the clock net before the tree is built and
 hung on the register tree after it, so that the 14 macros add no tree of
 their own to the 80 ps skew. The lane trees start at their pins on the north
 edge and stay within their lane's quarter.
+
+The nine clock gates (the modulator's band fields and the coefficient store's
+eight staging groups) are moved the same way. The tree builder hangs them on a
+small tree of their own, and their registers then came up to 23 ps after the
+register mean at SS. The band fields came 15 ps after the mean and 52 ps after
+the loop registers nearest the root, and their paths into the loop were the
+worst after the tree (-80.1 ps before repair, against -63.9 ps with the gates
+moved). After the tree is built, each gate is moved to
+the register-tree net whose arrival, plus the gate's own branch and its wire,
+is closest to the register mean without passing it.
 
 The insertion budget is 300 ps. The DAC codes are timed against
 ``core_clk`` at the block's pin, so the tree's insertion delay is part of
