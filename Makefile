@@ -123,11 +123,13 @@ include mk/dft.mk
 .PHONY: signoff picture
 signoff: place
 	$(MAKE) --no-print-directory backend power-sources
-	signoff run $(SIGNOFF)
-	$(MAKE) --no-print-directory backend-checks test-scripts
-	$(MAKE) --no-print-directory dft-checks SCAN_DB=$(BACKEND_FINAL)/6_final.odb
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory backend-checks test-scripts || status=1; \
+	$(MAKE) --no-print-directory dft-checks SCAN_DB=$(BACKEND_FINAL)/6_final.odb || status=1; \
+	exit $$status
 
-# the layout picture of the README, from the placed database
-picture: $(BUILD)/3_place.odb
-	PICTURE_DB=$< PICTURE_DEF=$(BUILD)/picture.def $(OPENROAD) scripts/write_def.tcl
-	PICTURE_DEF=$(BUILD)/picture.def PICTURE_PNG=$(CURDIR)/runs/img/placed.png $(PYTHON_EXE) scripts/layout_picture.py
+# the layout picture of the README, from the final database
+picture: $(BACKEND_FINAL)/6_final.odb
+	PICTURE_DB=$< PICTURE_DEF=$(BACKEND)/picture.def $(OPENROAD) scripts/write_def.tcl
+	PICTURE_DEF=$(BACKEND)/picture.def PICTURE_PNG=$(CURDIR)/runs/img/layout.png $(PYTHON_EXE) scripts/layout_picture.py

@@ -135,7 +135,7 @@
   },
   "goal": {
     "figure": "die_area_um2",
-    "claimed": null
+    "claimed": 28659.6
   },
   "lineage": {
     "kind": "own",

@@ -319,21 +319,35 @@ for each. The points not reached are these:
      - why no run reaches it
    * - ``core_config``, deferred swap
      - ``if (swap_later)``, taken
-     - no run asks for a swap while a band switch is under way, so the
-       deferred swap is not tested
+     - no top-level run asks for a swap while a band switch is under way
    * - ``core_config``, switch waiting
      - ``if (band_write)``, taken
-     - no run writes ``BAND`` again while a switch waits for its prefetch
+     - no top-level run writes ``BAND`` again while a switch waits for its
+       prefetch
    * - ``core_config``, switch applied
      - ``if (queue_next)``, taken
-     - no run writes ``BAND`` during a prefetch, so a queued second switch is
-       not tested
+     - no top-level run writes ``BAND`` during a prefetch, which queues a
+       second switch
    * - ``reset_synchronizer``
      - ``scan_mode ? async_rst_n``, taken
      - scan mode is held at 0 in every run; the scan shift test drives it on
        the netlist
 
-These three configuration cases are behaviour that the interface document
-specifies and no run checks; they stay listed as untested.
+The configuration unit bench (``tb/unit/run_config.sh band``) reaches the
+three ``core_config`` cases, but sign-off counts only the top-level bench.
+The quantizer's saturation to 7 and -8 is reached by no run at all, since no
+band of the shipped set overloads it. It is specified behaviour that no test
+checks, and a case with an overloading band set, compared with the model,
+would be needed.
 
 ``make test`` runs the check in CI.
+
+Known misses
+------------
+
+The configuration unit bench's ``store`` test fails on the frozen RTL
+(``frequency and fields cleared by core reset``). It expects the NCO word and
+the loop fields that ``core_config`` drives to be cleared by a core reset,
+while the interface document leaves them undefined until the first band
+switch after the reset, and the RTL does not reset them. The test stays in,
+failing, until one of the two is changed.

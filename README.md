@@ -18,11 +18,22 @@ notch empty in the southeast.
 
 ## Status
 
-The block is not signed off. The RTL of every unit, the reference model, the
-protocol models, the testbench, both modes' constraints and the flow through
-global placement and timing repair exist and run; clock tree, routing and
-sign-off of the whole block have not been run yet. Every known miss is listed
-in `signoff/pending` with its figure and cause.
+The block is not signed off. Its RTL is frozen (below). The first full pass
+took the placed block through the clock tree, routing, fill and GDS, and ran
+the whole sign-off in both modes (`runs/first-full-pass.rst`). Every known
+miss is listed in `signoff/pending` with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen from the commit that states this section. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in its
+commit message and its run record.
+
+With the frozen netlist (79,508 synthesized cells: 10,244 um2 of standard
+cells, 586 um2 of scan growth on 8,028 flip-flops and 3,940 um2 of macros),
+the floorplan stage sizes the L at 53% utilization to a die of 205.578 x
+156.870 um less a notch of 68.526 x 52.380 um: 28,659.6 um2 of die (core L
+27,881 um2). That figure is the design's claimed `die_area_um2`.
 
 Targets against measured results. Figures come from the runs named (records
 in `runs/`, commit given where the run was made from a committed tree); a
@@ -76,8 +87,14 @@ that the tests call.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command, as CI runs it: the model's own tests, `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check with its planted-fault run |
+| `make test` | the test command, as CI runs it: the model's own tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its planted-fault run, and the four-state reset check with its bad input |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; each stage is redone only when its inputs' content changes |
+| `make cts`, `make route`, `make finish`, `make views` | clock tree, routing, fill with GDS and parasitics, and the hand-off views (one Liberty corner a session) |
+| `make signoff` | the whole block from a clean checkout to GDS, the feed-point check, `signoff run signoff/samarkand_dsm.toml`, and the project's own scripts (Gray buses, clock tree, SLVT share, utilization, scan shift, reset check), each with its bad input |
+| `make backend-checks` | the project's own measurements on the final database |
+| `make power-sources` | checks that the configuration's feed points are those that `scripts/bump_sources.tcl` derives from the grid |
 | `make model` | the Murphi models of the alignment protocol and the configuration bridge (outside CI) |
+| `make picture` | the layout picture of the README |
 | `tb/run_bench.sh` | the top-level bench runs without sign-off |
-| `signoff run signoff/samarkand_dsm.toml` | the whole sign-off (needs the routed database, not built yet) |
+| `tb/unit/run_config.sh`, `run_datapath.sh`, `run_lanes.sh` | the unit benches (outside CI; the configuration bench's `store` test is a listed miss) |
+| `signoff run signoff/samarkand_dsm.toml` | the whole sign-off, on the routed database |
