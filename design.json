@@ -135,7 +135,7 @@
   },
   "goal": {
     "figure": "die_area_um2",
-    "claimed": 28659.6
+    "claimed": 32249
   },
   "lineage": {
     "kind": "own",

@@ -17,10 +17,31 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# scan input buffers
+# the chains' inputs were added after buffer_ports, and case analysis hides them
+# from it, so each gets its buffer here, at its pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports scan_in*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+    -buffer_name [string map {[ _ ] _} [get_full_name $port]]_buffer
+  puts "cts: buffer at [get_full_name $port]"
+}
+
 # macro clock pins
 # they are taken off the tree before it is built and hung on its register leaves
 # after, so the tree builder makes no separate macro tree with its own spread
-set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -49,39 +70,83 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffer \
 # root at the notch
 # the tree builder puts its root buffers in the middle of their sinks, so a strong
 # buffer at the core_clk pin, the notch's inner corner, drives the trunk to them
-set dbu [$block getDbUnitsPerMicron]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {double([$pin_box xMin]) / $dbu - 2.0}]
 set root_y [expr {double([$pin_box yMax]) / $dbu + 2.0}]
 insert_buffer -net [[[$block findBTerm core_clk] getNet] getName] -buffer_cell $root_buffer \
   -location [list $root_x $root_y] -buffer_name core_clk_root -net_name core_clk_trunk
 
-# macro clock pins onto the nearest register leaf of their own clock
+# registers below a net, through tree buffers but not through clock gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} continue
+    if {[string match BUF* $master]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend found {*}[registers_below [$out getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc tree_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend nets {*}[tree_below [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# macro clock pins
+# each gets a tree buffer of its own at its pin, fed from the net above the
+# nearest register leaf of its clock's ungated tree: on the leaf itself the pins
+# came 15 to 35 ps after the register mean, and a leaf below a clock gate would
+# stop the macro's clock with the gate
 foreach entry $macro_clock_pins {
   lassign $entry iterm clock
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance Inf
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set sink [sta::sta_to_db_pin $pin]
-    set inst [$sink getInst]
-    set net [$sink getNet]
-    if {[[$inst getMaster] isBlock] || $net eq "NULL"} continue
+  foreach net [tree_below [[$block findBTerm $clock] getNet]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [list $tree_buffer $root_buffer]} continue
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match BUF* $master] || [string match ICG* $master]
+          || [string match clkload* [$inst getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
     }
   }
   if {$best eq ""} {
     error "no register leaf of $clock found for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %-40s %-8s on %-24s %6.1f um away" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-    $clock [$best getName] [expr {double($best_distance) / $dbu}]]
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  $iterm connect $parent
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_macro
+  puts [format "cts: %-40s %-8s buffered from %-32s leaf %6.1f um away" $pin_name $clock [$parent getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 
 # constraints with the tree
@@ -126,40 +191,6 @@ proc mean_arrival {pins corner} {
     return ""
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# registers below a net, through tree buffers but not through clock gates
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} continue
-    if {[string match BUF* $master]} {
-      set out [$inst findITerm Y]
-      if {[$out getNet] ne "NULL"} {
-        lappend found {*}[registers_below [$out getNet]]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-proc tree_below {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
-      set out [$inst findITerm Y]
-      if {[$out getNet] ne "NULL"} {
-        lappend nets {*}[tree_below [$out getNet]]
-      }
-    }
-  }
-  return $nets
 }
 
 # the trunk is the net that the buffer at the core_clk pin drives
@@ -250,7 +281,7 @@ set removed_buffers 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || !([string match clkbuf* [$inst getName]] || [string match *delaybuf* [$inst getName]])} continue
     set net [[$inst findITerm Y] getNet]
     set loads {}
     set dummies {}
@@ -264,7 +295,7 @@ while {$removed} {
         }
       }
       if {[llength $loads] || [llength [$net getBTerms]]} {
-        if {[string match clkbuf_*_core_clk [$inst getName]]} {
+        if {[string match *_core_clk [$inst getName]]} {
           puts "cts: [$inst getName] kept, it drives [lmap item $loads {[$item getInst] getName}]"
         }
         continue
@@ -297,6 +328,9 @@ write_db $build/4_1_tree.odb
 # estimates and the extracted parasitics that sign-off reads.
 source [file join [file dirname [info script]] slvt_guard.tcl]
 repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -max_iterations 600 -verbose
+# shift mode times the scan inputs' hold from 0 ns at the tester, which func cuts
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

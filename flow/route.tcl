@@ -48,6 +48,9 @@ estimate_parasitics -global_routing
 source [file join [file dirname [info script]] slvt_guard.tcl]
 # setup repair stops after 100 moves, since what is left is the modulator loop
 repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -max_iterations 100
+# shift mode times the scan inputs' hold from 0 ns at the tester, which func cuts
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

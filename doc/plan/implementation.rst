@@ -213,13 +213,19 @@ check.
 The placer balances the regions without fences, so the units settle where
 their connections pull them. The mixers spread over the lower arm and the
 mixer band around the tables, as planned, but the modulator lands in the
-upper west, between the mixers and the coefficient store, because the 448-bit
-field bus from the core registers pulls it there; the plan puts it against
-the notch's west edge. A fence of type ``INCLUSIVE`` for the modulator stops
-global placement with GPL-0301: the placer charges 3,428 um2 of fixed cells
-to a 2,266 um2 region in the lower arm that holds none, so the modulator's
-place is still open. The DAC codes do not suffer from it yet, since the port
-buffers sit at the pins (see the clock tree plan below).
+upper arm, between the mixers and the coefficient store (5% to 95% of its
+cells within x 32 to 114 um, y 81 to 143 um), while the plan puts it against
+the notch's west edge. Two trials looked for the pull. With the 448-bit field
+bus from the coefficient store cut before global placement, the modulator
+moved east against the notch (x 114 to 198 um, y 58 to 116 um) and its worst
+loop path at global placement went from -121.4 to -79.2 ps. Carrying the
+fields as one 64-bit word a cycle into staging registers inside the modulator
+did not repeat that: the modulator settled at x 71 to 182 um, y 85 to 129 um,
+and the worst path at the same stage was -135.5 ps (TNS -41.5 ns against
+-31.1 ns), so the RTL keeps the 448-bit bus. A fence of type ``INCLUSIVE`` for
+the modulator stops global placement with GPL-0301: the placer charges
+3,428 um2 of fixed cells to a 2,266 um2 region in the lower arm that holds
+none, so the modulator's place is still open.
 
 Macros
 ~~~~~~

@@ -29,35 +29,13 @@ The RTL is frozen from the commit that states this section. A later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in its
 commit message and its run record.
 
-With the frozen netlist (79,508 synthesized cells: 10,244 um2 of standard
-cells, 586 um2 of scan growth on 8,028 flip-flops and 3,940 um2 of macros),
-the floorplan stage sizes the L at 53% utilization to a die of 205.578 x
-156.870 um less a notch of 68.526 x 52.380 um: 28,659.6 um2 of die (core L
-27,881 um2). That figure is the design's claimed `die_area_um2`.
-
-Targets against measured results. Figures come from the runs named (records
-in `runs/`, commit given where the run was made from a committed tree); a
-figure that rests on the typical-only macro views is an estimate.
-
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock at SS with OCV, placed | no worse than -44 ps worst slack (5% of 888.9 ps) | -32.1 ps after repair on the landed RTL (an earlier tree: -11.4 ps) | `first-placement` |
-| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes | not run (no routed database yet) | |
-| lane and fabric clocks, placed | 0 ps or better | +1917 ps (lanes), +663 ps (hclk) | `first-placement` |
-| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts | bench, `signoff --only bench` |
-| throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload` |
-| SLVT share | at most 32% of cells | 25.5% (placed and repaired) | `scripts/slvt_share.tcl` on `3_place.odb` |
-| utilization | 53% of the L to start | 53.1% sized, 53.9% placed | `first-placement` |
-| size | about 50,000 instances | 79,508 synthesized cells (35 taps); open | `first-synthesis` |
-| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | two in-band zeros and the notch; in-band noise -27.9 to -35.5 dB, notch -16.2 to -22.1 dB on 16 bands; open | `modulator-alone`, `model/modulator.py` |
-| modulator loop alone at SS | no negative slack | +6.0 ps after repair | `modulator-alone` |
-| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | not run on the current placement | |
-| Gray pointer buses | 700 ps launch to capture, 150 ps spread | not run (needs the routed database) | |
-| static IR drop | 3% per rail | not run | |
-| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only bench,mutants` |
-| scan shift through every chain | every chain shifts a pattern | 16 chains pass on the globally placed netlist | `scripts/scan_shift.sh` |
-| no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh` |
-| DRC, LVS, antennas, routing | no violation | not run | |
+With the frozen netlist (79,508 synthesized cells by the flow's count,
+79,494 by sign-off's: 10,244 um2 of standard cells, 586 um2 of scan growth on
+8,028 flip-flops and 3,940 um2 of macros), the floorplan stage sizes the L at
+53% utilization to a die of 205.578 x 156.870 um less a notch of 68.526 x
+52.380 um. Sign-off's `die_area_um2` is the die's bounding box, 32,249 um2,
+and that is the design's claimed figure; the L itself covers 28,659.6 um2 and
+its core 27,881 um2.
 
 ## Repository
 
