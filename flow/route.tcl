@@ -48,9 +48,15 @@ estimate_parasitics -global_routing
 source [file join [file dirname [info script]] slvt_guard.tcl]
 # setup repair stops after 100 moves, since what is left is the modulator loop
 repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -max_iterations 100
-# shift mode times the scan inputs' hold from 0 ns at the tester, which func cuts
+# shift mode times the scan inputs' hold and the resets' removal from 0 ns at
+# the tester; func cuts the first and bounds the second as crossings
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
+foreach {port clock} {core_rst_n core_clk rx0_rst_n rx0_clk rx1_rst_n rx1_clk rx2_rst_n rx2_clk rx3_rst_n rx3_clk} {
+  unset_path_exceptions -from [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  set_false_path -setup -from [get_ports $port]
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
