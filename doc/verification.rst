@@ -342,6 +342,18 @@ would be needed.
 
 ``make test`` runs the check in CI.
 
+Netlists
+--------
+
+Sign-off runs every bench run on the synthesized and on the final netlist,
+from three random starts and from all ones, and proves the final netlist
+equal to the synthesized one. On the second full pass every run passed on
+both netlists (20 of 20) and equivalence passed. On the first pass every run
+failed on the final netlist, because the tree stage had hung lane 0's
+elastic-buffer read clock below a clock gate (run record "First full pass").
+The ``rtl`` check, which pairs the final netlist's registers with the RTL's,
+is recorded in that run record.
+
 Known misses
 ------------
 

@@ -4,8 +4,9 @@ Runs
 One row a run that decided something. WNS and TNS are setup at the slow
 corner on ``core_clk`` (SS, 0.63 V, 5% derate, 27 ps uncertainty) with
 placement parasitics; hold is the worst hold slack where the run reports it.
-Overflow and DRC count are those of global and detailed routing, not reached
-yet. Area is the cell area with macros. Each record is named in the last
+Overflow and DRC count are those of global routing and of the detailed
+router's markers. ``runs/signoff.csv`` holds the main figures of the last
+whole sign-off run, written by ``signoff run --record`` (second full pass). Area is the cell area with macros. Each record is named in the last
 column.
 
 .. list-table::
@@ -91,3 +92,23 @@ column.
      - not run
      - not measured
      - ``clock-tree-trial.rst``
+   * - first full pass (commit 45827c8): clock tree, route, GDS, sign-off
+     - routed, filled, extracted; sign-off FAIL
+     - 79,494 synthesized
+     - -26.8
+     - -2.73
+     - +18.8 SS, +3.8 FF
+     - 0
+     - 0
+     - 15,621
+     - ``first-full-pass.rst``
+   * - second full pass (commit 63537c9): macro pins on the ungated tree, scan hold and reset removal repaired
+     - routed, filled, extracted; sign-off FAIL on four checks
+     - 79,494 synthesized, 86,267 placed
+     - -36.4
+     - -3.28
+     - +17.0 SS, +7.1 FF
+     - 0
+     - 0
+     - 15,616
+     - ``first-full-pass.rst``

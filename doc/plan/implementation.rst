@@ -345,7 +345,11 @@ the modulator's loop and the DAC output registers sit nearest the root. A
 trunk on M5 and above, with strong buffers, reaches the north band. The
 macros' clock pins are taken off the clock net before the tree is built and
 hung on the register tree after it, so that the 14 macros add no tree of
-their own to the 80 ps skew. The lane trees start at their pins on the north
+their own to the 80 ps skew. Each macro pin gets a tree buffer of its own at
+the pin, fed from the net above the nearest leaf of its clock's ungated tree.
+On the leaf itself the pins came 15 to 35 ps after the register mean, and a
+leaf below a clock gate stopped the macro's clock with the gate, which
+sign-off's equivalence check found on lane 0's read clock. The lane trees start at their pins on the north
 edge and stay within their lane's quarter.
 
 The nine clock gates (the modulator's band fields and the coefficient store's

@@ -8,20 +8,50 @@ oscillator, and noise-shapes the result into four 4-bit I and Q DAC codes per
 1.125 GHz core cycle. It is one flat level, `samarkand_dsm`, with 14 SRAM
 macros and an L-shaped outline.
 
-![placed layout](runs/img/placed.png)
+![routed layout](runs/img/layout.png)
 
-The picture is the placed and repaired database of the run recorded in
-`runs/first-placement.rst` (`make picture`): the four elastic buffers on the
-north edge, the two coefficient macros on the west edge, the eight sine
-tables in mirrored pairs along the south edge of the lower arm, and the
-notch empty in the southeast.
+The picture is the final database of the second pass in
+`runs/first-full-pass.rst` (`make picture`), with fill: the four elastic
+buffers on the north edge, the two coefficient macros on the west edge, the
+eight sine tables in mirrored pairs along the south edge of the lower arm, and
+the notch in the southeast. `runs/img/placed.png` shows the cells of the
+placement before the tree.
 
 ## Status
 
-The block is not signed off. Its RTL is frozen (below). The first full pass
-took the placed block through the clock tree, routing, fill and GDS, and ran
-the whole sign-off in both modes (`runs/first-full-pass.rst`). Every known
-miss is listed in `signoff/pending` with its figure and cause.
+The block is not signed off. Its RTL is frozen (below). `make signoff`
+builds it from a clean checkout through the clock tree, routing, fill, GDS and
+the hand-off views, then runs the whole sign-off in both modes and the
+project's own scripts. On the second full pass (`runs/first-full-pass.rst`)
+sign-off failed four checks: setup in the modulator's loop (-36.4 ps at SS),
+slew on 26 pins, one crossing whose first stage ends a scan chain, and static
+drop (VDD 3.18%, VSS 7.92%). Every known miss is listed in `signoff/pending`
+with its figure and cause.
+
+Targets against measured results. Figures come from the runs named (records
+in `runs/`, with their commits); a figure that rests on the typical-only
+macro views is an estimate.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup -36.4 ps at SS in func (286 endpoints, all in the modulator loop, TNS -3.28 ns); every other slack item passes, hold +17.0 ps SS, +7.1 ps FF in the flow's report; open | `first-full-pass`, second pass, commit 63537c9 |
+| lane and fabric clocks | 0 ps or better | met in both modes at every corner | same |
+| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts | bench; sign-off bench and gatesim |
+| throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload` |
+| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 210.7 to 267.9 ps, skew 57.2 ps at SS (extracted); lanes at most 74.2 ps, skew at most 12.9 ps | `scripts/clock_tree_report.tcl`, second pass |
+| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 182.4 ps and 70.8 ps, every bus both ways | `scripts/gray_bus_table.tcl`, second pass |
+| static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 3.18%, VSS 7.92%; open | sign-off `ir`, second pass |
+| SLVT share | at most 32% of cells | 26.4% of 86,267 cells | `scripts/slvt_share.tcl`, second pass |
+| utilization | 53% of the L to start | 53.0% sized; 56.0% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl` |
+| die area | 53% of the L with the frozen netlist | 32,249 um2 bounding box (L 28,659.6 um2) | sign-off `die_area_um2` |
+| size | about 50,000 instances | 79,494 synthesized cells (35 taps); open | sign-off `size`, `first-synthesis` |
+| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | two in-band zeros and the notch; in-band noise -27.9 to -35.5 dB, notch -16.2 to -22.1 dB on 16 bands; open | `modulator-alone`, `model/modulator.py` |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage` (CI) |
+| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants` (CI) |
+| netlist simulation and equivalence | the bench passes on both netlists; netlists equal | gatesim 20 of 20, equiv 6 of 6 | sign-off, second pass |
+| scan shift through every chain | every chain shifts a pattern | 16 chains traced on the final database | `scripts/scan_shift.sh` |
+| no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh` |
+| DRC, LVS, routing | no violation | drc, lvs, routing pass (0 router markers); slew over 320 ps on 26 pins and one crossing open | sign-off, second pass |
 
 ## RTL freeze
 
