@@ -26,7 +26,8 @@ net that lands its registers on the register mean at SS:
 
 Four buffers and their delay cells of the gates' old tree were left without a
 load, because the clean-up matched only ``clkbuf`` names and the builder's
-balancing cells are named ``delaybuf``. They stay in this database.
+balancing cells are named ``delaybuf``. They stay in this pass's database;
+the second pass removes them (seven cells).
 
 After repair at both corners the tree measured, with placement estimates at
 SS, 243.9 to 313.3 ps of insertion on ``core_clk`` (mean 278.7 ps, skew
