@@ -241,6 +241,11 @@ of the first pass are repaired. What is left:
   synthesized one and passes every bench run; flip-flop names are to be kept
   in synthesis.
 
+With these five misses listed in ``signoff/pending``, a second whole run on
+the same database, without ``--record``, ended SIGNOFF OPEN: 24 checks
+passed, the record among them (every figure within 2% of
+``runs/signoff.csv``), and rtl, crossings, ir, slack and electrical open.
+
 Project scripts on the final database
 -------------------------------------
 
