@@ -24,8 +24,8 @@ builds it from a clean checkout through the clock tree, routing, fill, GDS and
 the hand-off views, then runs the whole sign-off in both modes and the
 project's own scripts. On the second full pass (`runs/first-full-pass.rst`)
 sign-off failed five checks: setup in the modulator's loop (-36.4 ps at SS),
-slew on 26 pins, one crossing whose first stage ends a scan chain, and static
-drop (VDD 3.18%, VSS 7.92%), and its `rtl` check could not pair the
+slew on 26 pins, one crossing whose first stage ends a scan chain, static
+drop (VDD 3.18%, VSS 7.92%), and the `rtl` check, which could not pair the
 registers that synthesis renames. Every known miss is listed in
 `signoff/pending` with its figure and cause, and with them the whole run ends
 SIGNOFF OPEN.
