@@ -49,7 +49,7 @@ Data flow and units
    * - first half-band interpolator
      - ``halfband_first``
      - ``core_clk``
-     - 35 taps (23 to 47 in steps of 4), one sample in and two out per cycle
+     - 23 taps (23 to 47 in steps of 4), one sample in and two out per cycle
    * - second half-band interpolator
      - ``halfband_second``
      - ``core_clk``

@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 FIRST_TAP_COUNTS = (23, 27, 31, 35, 39, 43, 47)
-FIRST_TAPS = 35
+FIRST_TAPS = 23
 SECOND_TAPS = 15
 
 PASSBAND = 0.35

@@ -14,6 +14,7 @@ import samarkand
 
 RESULTS = []
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+IMAGE_LIMIT_DBC = -61.4
 
 
 def test(function):
@@ -76,10 +77,19 @@ def second_interpolator_figures():
 
 @test
 def planned_design_figures():
+    taps = halfband.FIRST_TAPS
+    ripple, attenuation = halfband.figures(halfband.FIRST_COEFFICIENTS[taps], halfband.first_passband())
+    expect(taps == 23, "first interpolator at %d taps" % taps)
+    expect(attenuation >= 58.7, "%d taps at %.2f dB" % (taps, attenuation))
+    expect(len(halfband.first().terms()) == 16, "%d taps need %d terms" % (taps, len(halfband.first().terms())))
+    expect(len(halfband.second().terms()) == 15, "second needs %d terms" % len(halfband.second().terms()))
+
+
+@test
+def table_at_35_taps():
     ripple, attenuation = halfband.figures(halfband.FIRST_COEFFICIENTS[35], halfband.first_passband())
     expect(attenuation >= 85.0, "35 taps at %.1f dB" % attenuation)
     expect(len(halfband.first(35).terms()) == 38, "35 taps need %d terms" % len(halfband.first(35).terms()))
-    expect(len(halfband.second().terms()) == 15, "second needs %d terms" % len(halfband.second().terms()))
 
 
 @test
@@ -124,7 +134,7 @@ def interpolator_matches_convolution():
 def unity_gain():
     level = 23456
     samples = np.full(400, level)
-    for unit, passband in [(halfband.first(35), halfband.first_passband()),
+    for unit, passband in [(halfband.first(), halfband.first_passband()),
                            (halfband.second(), halfband.second_passband())]:
         ripple, _ = halfband.figures(unit.integers, passband)
         allowed = level * (10 ** (ripple / 20) - 1) + 1
@@ -138,27 +148,43 @@ def saturation_at_full_scale():
     samples = np.tile(np.array([32767] * 9 + [-32768] * 9), 30)
     output = halfband.first_interpolator(samples)
     expect(output.max() == 32767 and output.min() == -32768, "no saturation reached")
-    reference = halfband.first(35)
+    reference = halfband.first()
     expect(np.all(np.abs(np.diff(output[100:].astype(float))) < 40000), "output wrapped")
     expect(reference.sum_bits() == 23, "sum width %d" % reference.sum_bits())
 
 
-@test
-def image_rejection_of_the_chain():
+def image_levels(chain):
+    """Levels (dBc) of the chain's three images of a tone at 0.3 of the input rate."""
     n = np.arange(8192)
     tone = 0.3 * 1.0
     signal = np.round(30000 * np.exp(2j * math.pi * tone * n))
-    wide_i = samarkand.interpolate(signal.real.astype(np.int64))
-    wide_q = samarkand.interpolate(signal.imag.astype(np.int64))
+    wide_i = chain(signal.real.astype(np.int64))
+    wide_q = chain(signal.imag.astype(np.int64))
     wide = (wide_i + 1j * wide_q)[4096:4096 + 16384]
     spectrum = np.abs(np.fft.fft(wide * np.blackman(len(wide))))
     frequencies = np.fft.fftfreq(len(wide))
     carrier = np.argmax(spectrum)
     expect(abs(frequencies[carrier] - tone / 4) < 1e-3, "tone at %.4f" % frequencies[carrier])
+    levels = []
     for image in (tone / 4 + 0.25, tone / 4 + 0.5, tone / 4 - 0.25):
         index = np.argmin(np.abs(frequencies - ((image + 0.5) % 1.0 - 0.5)))
-        level = 20 * math.log10(np.max(spectrum[index - 3:index + 4]) / spectrum[carrier])
-        expect(level < -80.0, "image at %.4f is %.1f dBc" % (image, level))
+        levels.append((image, 20 * math.log10(np.max(spectrum[index - 3:index + 4]) / spectrum[carrier])))
+    return levels
+
+
+@test
+def image_rejection_of_the_chain():
+    for image, level in image_levels(samarkand.interpolate):
+        expect(level < IMAGE_LIMIT_DBC, "image at %.4f is %.2f dBc" % (image, level))
+
+
+@test
+def image_check_fails_on_bad_coefficients():
+    bad = list(halfband.FIRST_COEFFICIENTS[halfband.FIRST_TAPS])
+    bad[1] += 40
+    detuned = halfband.Interpolator(halfband.FIRST_TAPS, bad)
+    levels = image_levels(lambda samples: halfband.second_interpolator(detuned.interpolate(samples)))
+    expect(any(level > IMAGE_LIMIT_DBC for _, level in levels), "a detuned coefficient passed the image check")
 
 
 # oscillator

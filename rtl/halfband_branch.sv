@@ -1,5 +1,5 @@
 module halfband_branch #(
-  parameter int Taps = 35
+  parameter int Taps = 23
 ) (
   input  logic                                clk,
   input  logic [2*((Taps+1)/4)-1:0][15:0]     window,

@@ -1,5 +1,5 @@
 module halfband_first #(
-  parameter int Taps = 35
+  parameter int Taps = 23
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -44,7 +44,7 @@ module samarkand_dsm (
   output logic [15:0] scan_out
 );
 
-  localparam int FirstTaps = 35;
+  localparam int FirstTaps = 23;
 
   // lane ports as arrays
   logic [3:0]       rx_clk;

@@ -112,3 +112,13 @@ column.
      - 0
      - 15,616
      - ``first-full-pass.rst``
+   * - first interpolator at 23 taps
+     - synthesized
+     - 74,485
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,524
+     - ``first-interpolator-23-taps.rst``

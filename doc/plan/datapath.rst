@@ -78,7 +78,7 @@ the output rate) and ripple the worst deviation over the passband.
      - attenuation (dB)
      - ripple (dB)
      - product terms
-   * - first
+   * - first (planned)
      - 23
      - 63.5
      - 58.7
@@ -96,7 +96,7 @@ the output rate) and ripple the worst deviation over the passband.
      - 76.7
      - 0.0013
      - 27
-   * - first (planned)
+   * - first
      - 35
      - 90.6
      - 86.7
@@ -127,12 +127,25 @@ the output rate) and ripple the worst deviation over the passband.
      - 0.0001
      - 15
 
-The coefficients (pair k, innermost first, in units of 2\ :sup:`-18`) of
-the planned first interpolator are 164936, -50024, 24768, -13151, 6768,
--3196, 1312, -432 and 96, and those of the second 158460, -34496, 8200 and
--1092. ``model/halfband.py --design`` repeats the search, and
-``--package`` writes ``rtl/halfband_coefficients.sv``, which gives the RTL
-every term as a pair, a shift and a sign for each allowed tap count.
+The first interpolator has 23 taps. The specification accepts 23 to 47 and
+makes the count the block's sizing parameter, and the block is above the
+specification's size of about 50,000 instances at every count (section
+Implementation), so the smallest count is built. The chain's image
+requirement is therefore what 23 taps give: at least 58.7 dB of attenuation
+over the whole stopband of the first interpolator, which bounds the image of
+any passband tone, and an image below -61.4 dBc for a tone of amplitude
+30,000 at 0.3 of the released sample rate. For that tone the model gives
+an image of -61.42 dBc at -0.175 of the output rate, from the first
+interpolator, and images of -83.2 and -116.8 dBc from the second. A stricter
+image figure would exclude tap counts that the specification accepts: for
+this tone, -80 dBc needs 31 taps or more.
+
+The coefficients (pair k, innermost first, in units of 2\ :sup:`-18`) of the
+planned first interpolator are 164096, -47616, 21504, -9728, 3840 and -1024,
+and those of the second 158460, -34496, 8200 and -1092.
+``model/halfband.py --design`` repeats the search, and ``--package`` writes
+``rtl/halfband_coefficients.sv``, which gives the RTL every term as a pair,
+a shift and a sign for each allowed tap count.
 
 With P pairs, input sample x[n] and window x[n] to x[n-2P+1], the two
 outputs of group n are:
@@ -140,7 +153,7 @@ outputs of group n are:
 * ``out[0]`` = sat(floor((K + sum of terms) / 2\ :sup:`5`)), where the pair
   sum p\ :sub:`k` = x[n-P+1+k] + x[n-P-k] is exact, a term with digit
   +-2\ :sup:`-s` is +-floor(p\ :sub:`k` 2\ :sup:`5-s`), and K is
-  2\ :sup:`4` plus the rounded mean of the truncation loss (21 for the
+  2\ :sup:`4` plus the rounded mean of the truncation loss (16 for the
   planned first interpolator, 14 for the second);
 * ``out[1]`` = x[n-P+1], the centre tap.
 
@@ -305,13 +318,15 @@ Verification
 ~~~~~~~~~~~~
 
 ``model/test_models.py`` checks the stated responses of every tap count,
-the interpolators against a floating-point convolution (within one half LSB
-plus the truncation bound), unity gain, saturation, image rejection of the
-chain below -80 dBc, the table against the sine, the phase accumulator over
-a frequency change, the mixer against a complex multiply (within 2 LSB), the
-band-switch rule, and that ``tests/cases/`` matches the model. Two of its
-checks are run on a detuned coefficient and a corrupted table entry, which
-must fail. It reported 17 passed, 0 failed.
+the planned 23 taps (58.7 dB, 16 terms) and the 35-tap entry (85 dB, 38
+terms), the interpolators against a floating-point convolution (within one
+half LSB plus the truncation bound), unity gain, saturation, image rejection
+of the chain below -61.4 dBc, the table against the sine, the phase
+accumulator over a frequency change, the mixer against a complex multiply
+(within 2 LSB), the band-switch rule, and that ``tests/cases/`` matches the
+model. The filter and image checks are also run on a detuned coefficient and
+the table check on a corrupted entry, and each must fail there. It reported
+19 passed, 0 failed.
 
 ``tb/unit/run_datapath.sh`` builds one Verilator bench for each unit, with vectors
 that ``tb/unit/datapath_vectors.py`` writes from the model into
@@ -320,7 +335,8 @@ noise and a tone at the limit with gaps in ``in_valid``, the first one at
 all seven tap counts. The mixer bench loads a table through the access port,
 reads 64 entries back from all eight copies, checks the access timing, and
 runs with the sine table and with a random table under frequency changes
-and gaps. A fourth bench chains the three units. Every run was bit-exact
+and gaps. A fourth bench chains the three units at the planned tap count,
+and fails on vectors of the 35-tap model. Every run was bit-exact
 (2952 groups per interpolator run, 2853 and 2909 valid mixer groups, 1936
 chained groups), and a corrupted expected word or table entry makes the
 bench fail. The interpolator and mixer benches give the same result under
@@ -361,6 +377,9 @@ before any timing repair, so it is an estimate.
      - 3,983
      - 14,800
      - 33
+
+The first interpolator was sized here at 35 taps. At the planned 23 taps it
+is 5,432 cells in the synthesis of the whole block (section Implementation).
 
 The mixer's worst path runs from the ``frequency`` port through the slot-3
 phase addition (three operands, 32 bits) into the phase register; its

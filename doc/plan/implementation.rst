@@ -4,10 +4,12 @@ Implementation
 The block is synthesized in OpenROAD-flow-scripts and then taken through the
 project's own OpenROAD stages, each a script in ``flow/`` that saves a
 database under ``build/flow``. A stage runs again only when the content of
-its inputs changes. Measured figures below come from ``make place`` on the
-full RTL of 78,786 cells, the run of the record "First placement of the full
-block"; they rest on typical-only views of the three macro types and are
-estimates until the routed block is signed off.
+its inputs changes. The cell counts under Synthesis come from the synthesis
+of the 23-tap RTL. The other measured figures below come from ``make place``
+on the full RTL of 78,786 cells with the first interpolator at 35 taps, the
+run of the record "First placement of the full block"; they rest on
+typical-only views of the three macro types and are estimates until the
+routed block is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -55,48 +57,49 @@ module, so that cells carry their unit's name for counting and for the
 floorplan regions.
 
 ``make synth`` writes the cell count of each unit to
-``build/flow/synth_units.txt``. With the first interpolator at 35 taps, that
-RTL gives these counts against the plan's estimates; the first
-synthesis and the rework of the mixer and modulator since are in the run
-record "First synthesis and the first interpolator's tap count".
+``build/flow/synth_units.txt``. The planned size of each unit is its count
+in the synthesis of the 23-tap RTL, given below with the first estimates
+that it replaces. The first synthesis and the rework of the mixer and
+modulator since are in the run record "First synthesis and the first
+interpolator's tap count".
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
+     - planned size (cells)
      - flip-flops
      - area (um2)
-     - estimate (cells)
+     - first estimate (cells)
    * - ``u_mixer`` (NCO, mixers, eight tables)
-     - 29,899
+     - 29,599
      - 2,085
-     - 6,728
+     - 6,709
      - 14,800
    * - ``u_modulator``
-     - 23,073
+     - 22,963
      - 1,633
-     - 2,708
+     - 2,697
      - 8,000
-   * - ``u_first``
-     - 9,938
-     - 1,282
-     - 1,360
-     - 15,000
    * - ``u_second``
-     - 8,467
+     - 8,891
      - 1,077
-     - 1,150
+     - 1,188
      - 7,000
+   * - ``u_first`` (23 taps)
+     - 5,432
+     - 824
+     - 749
+     - 15,000
    * - ``u_config`` (with the two coefficient macros)
-     - 3,195
+     - 3,196
      - 914
      - 1,169
      - 1,000
    * - ``u_assembler``
-     - 972
+     - 1,159
      - 262
-     - 140
+     - 157
      - 600
    * - ``u_ahb``
      - 816
@@ -104,9 +107,9 @@ record "First synthesis and the first interpolator's tap count".
      - 108
      - 1,500
    * - ``u_alignment``
-     - 727
-     - 169
-     - 100
+     - 737
+     - 175
+     - 103
      - 1,500
    * - ``u_bridge``
      - 415
@@ -114,19 +117,65 @@ record "First synthesis and the first interpolator's tap count".
      - 53
      - 500
    * - lane receivers, x4
-     - 301 to 311
+     - 305 to 306
      - 83
      - 44
      - 500
    * - whole block, buffers, resets and ties included
-     - 78,786
-     - 8,038
-     - 14,104
+     - 74,485
+     - 7,586
+     - 13,524
      - 50,000
 
-The mixer and the modulator hold two thirds of the cells and are 2.0 and 2.9
-times their estimates. The total is 1.6 times the plan's 50,000 and below the
-locked ceiling of 100,000.
+The planned size of 74,485 cells is 1.5 times the specification's size of
+about 50,000 instances. That miss is listed as open for sign-off, and no unit
+is padded or cut to meet the figure. The first interpolator is at the
+smallest tap count that the specification accepts, and it was 10,380 cells
+at 35 taps in the synthesis of the frozen RTL, so no tap count brings the
+block near 50,000.
+
+The gap lies in the mixer and the modulator, which hold 71% of the cells and
+are 2.0 and 2.9 times their first estimates. Those estimates counted about
+one cell per bit of arithmetic, as if every partial-product bit were one
+full-adder cell. The flow maps no full-adder cell, and every full-adder bit
+of a carry-save tree becomes a majority cell and two XNOR or XOR cells. The
+synthesized netlist gives these figures (logic cells are the cells less the
+flip-flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arithmetic
+     - bits
+     - logic cells
+     - cells per bit
+     - majority cells
+     - XNOR and XOR cells
+   * - four mixer slots: per slot four 16 x 17 bit products and two
+       16 x 8 bit interpolations, as partial-product bits
+     - 5,376
+     - 25,281
+     - 4.7
+     - 2,316
+     - 8,926
+   * - modulator slots and far terms: digit-times-tap terms (per slot
+       sixteen 12-bit near terms and four 9-bit comb terms, and 28 far
+       terms of 14 bits)
+     - 1,304
+     - 17,909
+     - 13.7
+     - 891
+     - 2,763
+
+In the mixer the full-adder bits of the trees take 6,948 cells, and the
+Booth selection, the prefix adders and buffering take the rest, so a
+partial-product bit costs 4.7 cells where the estimate allowed about one. In
+the modulator each term bit is an and-or over the stored multiples and their
+inverses that the signed one-hot digits select, and then passes through a
+full-adder bit of its slot's thirteen-operand sum, so a term bit costs
+13.7 cells. The rest of the modulator (band fields, input, far digit copy and
+code pipeline) is 3,421 logic cells. The total is below the locked ceiling of
+100,000.
 
 Floorplan
 ~~~~~~~~~

@@ -1,6 +1,6 @@
 module halfband_first_tb;
 
-  parameter int Taps = 35;
+  parameter int Taps = 23;
 
   localparam int Depth = 1 << 13;
   localparam int Latency = 6;
