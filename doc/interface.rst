@@ -162,8 +162,9 @@ multiframe boundary. A strobe in any cycle but the one with count 255 (or the
 first strobe after a core reset) realigns the counter; while the link runs, a
 realignment sets ``STATUS.strobe_slip``.
 
-With ``CTRL.link_enable`` 1, ``NCO.run`` 1, the store valid, and the
-counter aligned by a strobe since the last core reset, the core checks every lane at count
+With ``CTRL.link_enable`` 1, ``NCO.run`` 1, the store valid, and both a band
+switched in and the counter aligned by a strobe since the last core reset, the
+core checks every lane at count
 ``RELEASE.point`` of each multiframe. If every lane is aligned and its
 synchronized write pointer lies in the release window (``RELEASE_WINDOW_LO``
 to ``RELEASE_WINDOW_HI`` inclusive, both given in the plan under
@@ -347,13 +348,12 @@ copy ends, and an AHB access to ``COEF`` or ``STORE`` waits for the copy to
 end (wait states). A swap requested while a band switch is pending is
 performed after the switch has been applied.
 
-After a core reset the store is invalid: no release happens and ``BAND``
-reads ``active`` 0. A band comes into force only through a switch; until the
-first switch after a core reset the frequency word and the loop fields are
-undefined and no release happens, so software requests a band before it
-enables the link. The first swap after a core reset is accepted only when
-every shadow word has been written since that reset; otherwise it gets an
-ERROR response and nothing changes. A later swap is always accepted.
+After a core reset the store is invalid and no band is in force, as given
+under "Core reset alone". A band comes into force only through a switch, and
+no release happens before the first switch after a core reset. The first swap
+after a core reset is accepted only when every shadow word has been written
+since that reset; otherwise it gets an ERROR response and nothing changes. A
+later swap is always accepted.
 
 A write to ``BAND.request`` starts a band switch. During the next full
 multiframe the eight words of the requested band are read from the active
@@ -388,10 +388,10 @@ after a core reset. A reset of either side returns both ends to idle, and an
 access that the core has already performed is never performed again. An
 access that gets an ERROR response is not performed, with one exception: an
 access that the core performed in the last cycles before a core reset, whose
-acknowledge the reset cleared, gets ERROR. The reset clears every register
-that such an access can have written; a write to the store's shadow or to a
-table stays in the memory, which software reloads after a core reset anyway,
-since the store is invalid until a completely rewritten shadow is swapped.
+acknowledge the reset cleared, gets ERROR. The reset returns every register
+that such an access can have written to its reset value. A write to the
+store's shadow, to the held lower half or to a table stays where it was
+written, and software deals with it as "Core reset alone" states.
 
 Resets
 ------
@@ -404,8 +404,8 @@ Resets
      - first cycle out of reset
    * - ``core_rst_n``
      - core domain: alignment, read pointers, multiframe counter (unaligned),
-       datapath valid flags, band staging, store validity, core registers
-       and the bridge's core side
+       datapath valid flags, band switch state, store validity, core
+       registers and the bridge's core side
      - the third rising edge of ``core_clk`` after ``core_rst_n`` rises
    * - ``rxN_rst_n``
      - lane N: alignment, write pointer, error state
@@ -423,3 +423,80 @@ is missed and the lane aligns on the next one, with the same latency. A
 ``frame_strobe`` before the core leaves reset is ignored. An AHB transfer in
 the first cycle with ``hresetn`` high is accepted. Memory contents are not
 reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset with ``hresetn`` held high returns the core registers and the
+band control to their reset values, and leaves the ``hclk`` registers and
+every memory as they were. The frequency word is cleared. The loop fields are
+not reset, because a band's words reach the datapath only through a band
+switch. The switch needs a valid store, reads all eight words of the
+requested band from the active macro, and applies the frequency word and the
+loop fields from the same output group on, and the release waits for that
+switch. No word from before the reset, and no set that the reset cut in half,
+can therefore reach the DAC port. A reset of the loop fields would add a
+reset to about 1,260 flip-flops on gated clocks (the staging registers and
+the modulator's field registers) and change nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or state
+     - after a core reset alone
+     - software
+   * - ``ID``, ``CTRL``
+     - unchanged
+     -
+   * - ``STATUS``
+     - ``core_reset`` set. ``deferred`` and ``strobe_slip`` can be set by
+       the reset itself, because their event toggles in the core return to
+       0. Every other flag keeps its value, and the causes of
+       ``lane_error``, ``underflow`` and ``alignment_lost`` end.
+     - writes 1 to the flags once the core is out of reset, and judges
+       ``deferred`` and ``strobe_slip`` only after that
+   * - ``STATE``
+     - ``released`` 0, ``store_valid`` 0, ``store_busy`` 0,
+       ``core_in_reset`` 1 while the core is in reset, ``lane_aligned``
+       unchanged
+     -
+   * - ``RELEASE.point``
+     - 0x60
+     - writes it again if another point is used
+   * - ``NCO.run``
+     - 0, so the codes are the idle code and the tables can be accessed
+     - writes 1 when the link is to run
+   * - ``BAND``
+     - ``request`` 0, ``active`` 0, ``switch_pending`` 0. A switch that was
+       pending or waiting is dropped and never applied.
+     - writes ``request``
+   * - ``STORE``
+     - ``busy`` 0 (a copy under way stops), ``valid`` 0, ``active_macro`` 0
+     - swaps once every shadow word is written
+   * - ``COEF``
+     - both macros keep their contents. The shadow is macro 1, which can
+       hold the former active table, the former shadow or a part of a copy.
+       No word counts as written.
+     - writes all 128 words before the first swap
+   * - ``COEF`` held lower half
+     - kept
+     - writes the lower half of a word before its upper half
+   * - ``TABLE``
+     - every entry kept. A write that got ERROR because of the reset may
+       have been performed.
+     - repeats every table write that got ERROR
+   * - frequency word in the oscillator
+     - 0 until the first band switch after the reset
+     -
+   * - loop fields (staging registers and modulator)
+     - not reset, and held out of the loop until the first band switch
+       after the reset applies the requested band
+     -
+   * - multiframe counter
+     - unaligned until the next ``frame_strobe``
+     - keeps ``frame_strobe`` running
+
+Software can take these steps in any order, because the release waits for
+all of them. After the first band switch the frequency word and the loop
+fields hold the requested band's words exactly, as after any switch, and
+``BAND`` reads that band as ``request`` and ``active``.

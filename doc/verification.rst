@@ -279,7 +279,9 @@ does not say what the datapath does then. After a fault only the fault's own
 flag is required; further flags that follow from the stopped datapath are
 allowed. A ``store_valid`` fall while released cannot be caused at the ports
 without a core reset, so the stop without an error is tested through
-``NCO.run`` only.
+``NCO.run`` only. That a core reset can set ``STATUS.deferred`` and
+``STATUS.strobe_slip`` is not checked, because the bench looks only at
+``STATUS.core_reset`` after a core reset and then clears the flags.
 
 Some design faults cannot reach the ports in any run of reasonable length.
 A fault in a lane word held in the sample assembler between reads is
@@ -354,12 +356,74 @@ elastic-buffer read clock below a clock gate (run record "First full pass").
 The ``rtl`` check, which pairs the final netlist's registers with the RTL's,
 is recorded in that run record.
 
-Known misses
-------------
+Configuration unit bench
+------------------------
 
-The configuration unit bench's ``store`` test fails on the frozen RTL
-(``frequency and fields cleared by core reset``). It expects the NCO word and
-the loop fields that ``core_config`` drives to be cleared by a core reset,
-while the interface document leaves them undefined until the first band
-switch after the reset, and the RTL does not reset them. The test stays in,
-failing, until one of the two is changed.
+``tb/unit/run_config.sh`` runs the configuration unit bench outside CI. Its
+``store`` test ends with a core reset alone, taken in the middle of an edit of
+band 3 while band 5 is in force. Until the interface document stated what
+such a reset does (section "Resets", "Core reset alone"), the test required
+the NCO word and the loop fields that ``core_config`` drives to read 0 after
+the reset. The loop fields come from the staging registers, which are data on
+gated clocks and are not reset, so the test failed on the frozen RTL and
+stood here as a known miss. The interface document now gives the frequency
+word as 0 and the loop fields as held out of the loop until the first band
+switch after the reset, which is what the RTL does, and the test checks that
+statement instead. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the test looks at
+     - before
+     - now
+   * - state before the reset
+     - band 5 in force, four words of band 3 edited
+     - also ``RELEASE.point`` 0x47, ``NCO.run`` 1, ``active_macro`` 1, a
+       lone lower half written and a switch to band 9 pending
+   * - frequency word and loop fields
+     - both 0 once, 20 ``hclk`` cycles after the reset
+     - frequency word 0, ``band_in_force`` 0 and no ``loop_fields_apply``
+       in every core cycle from the reset to the next ``BAND`` write (about
+       8,000 cycles); the loop fields are not compared
+   * - registers
+     - ``STORE`` and ``BAND`` read 0
+     - ``RELEASE``, ``NCO``, ``BAND``, ``STORE`` and ``STATE`` read their
+       reset values, ``STATUS.core_reset`` is set and clears on a write of 1
+   * - store
+     - the first swap is refused until every word is written again
+     - the same, and ``COEF`` reads return macro 1 (the table that was
+       active), and an upper half written alone takes the held lower half
+       from before the reset
+   * - pending switch
+     - not looked at
+     - dropped: no switch within 600 cycles after the store is valid again
+   * - first switch after the reset
+     - band 3 applied
+     - band 3's frequency word and loop fields, exactly one apply, at
+       counts 0 and 6, ``band_in_force`` 1 and ``BAND`` 0x033
+
+On the unchanged RTL the earlier test fails one of 1,291 checks
+(``frequency and fields cleared by core reset``) and the present one passes
+all 1,356. Each of these faults, planted in a copy of the RTL, makes the
+present test fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - first failing check
+   * - ``nco_frequency`` not reset
+     - frequency word of band 5 seen after the reset
+   * - ``fields_valid`` not reset
+     - ``band_in_force`` 1 after the reset
+   * - ``switch_state`` not reset
+     - ``BAND`` reads ``switch_pending`` 1, and band 0 is applied without a
+       request
+   * - ``active_macro`` not reset
+     - ``STORE`` reads ``active_macro`` 1, and ``COEF`` reads return the
+       edited band 3 words
+
+The ``band`` test's first check compared the loop fields with 0 after the
+power-on reset, which held only because Verilator starts every variable at 0.
+It now checks the frequency word and ``band_in_force``.

@@ -98,6 +98,7 @@ module config_tb;
   logic [447:0] loop_fields;
   logic         loop_fields_apply;
   logic         store_valid;
+  logic         band_in_force;
   logic         store_busy;
 
   ahb_slave u_ahb (
@@ -183,6 +184,7 @@ module config_tb;
     .loop_fields        (loop_fields),
     .loop_fields_apply  (loop_fields_apply),
     .store_valid        (store_valid),
+    .band_in_force      (band_in_force),
     .store_busy         (store_busy)
   );
 
@@ -492,6 +494,25 @@ module config_tb;
     fields_before = loop_fields;
     if (u_config.u_store.prefetch_reading && u_config.u_store.copy_reading) begin
       overlap_cycles++;
+    end
+  end
+
+  // what reaches the datapath between a core reset and the first switch after it
+  bit watch_after_reset = 1'b0;
+  int watched_cycles = 0;
+  int watch_faults = 0;
+
+  always @(posedge core_clk) begin
+    #0.05;
+    if (watch_after_reset) begin
+      watched_cycles++;
+      if (nco_frequency !== 32'd0 || band_in_force !== 1'b0 || loop_fields_apply !== 1'b0) begin
+        watch_faults++;
+        if (watch_faults <= 3) begin
+          $display("FAIL %0t: after a core reset: frequency %h, band in force %b, fields apply %b",
+                   $time, nco_frequency, band_in_force, loop_fields_apply);
+        end
+      end
     end
   end
 
@@ -832,6 +853,7 @@ module config_tb;
   // coefficient store, swap and copy-back
   task automatic test_store();
     logic [63:0] value;
+    int          apply_before;
 
     // the first swap needs every shadow word
     read_expect(AddressState, 32'h00);
@@ -880,23 +902,64 @@ module config_tb;
     expect_switch(5, 800);
     read_expect(AddressBand, 32'h055);
 
-    // review case 3: a core reset in the middle of editing band 3
+    // review case 3: a core reset alone in the middle of editing band 3, with
+    // a switch to band 9 pending and the core registers off their reset values
     for (int word = 0; word < 4; word++) begin
       write_store_word(3, word, word_value(3, word, 4));
     end
+    write_expect(AddressRelease, 32'h47, 1'b0);
+    write_expect(AddressNco, 32'd1, 1'b0);
+    write_expect(coefficient_address(2, 2, 1'b0), 32'h1357_9BDF, 1'b0);
+    write_expect(AddressBand, 32'd9, 1'b0);
+    read_expect(AddressBand, 32'h159);
+    read_expect(AddressStore, 32'b110);
+    check(nco_frequency == expected_active[8 * 5][31:0] && band_in_force === 1'b1, "band 5 in force before the reset");
+    apply_before = apply_count;
     core_reset_pulse(3);
+    watch_after_reset = 1'b1;
     hclk_cycles(20);
-    read_expect(AddressStore, 32'd0);
+
+    // registers read back their reset values, STATUS shows the reset
+    read_expect(AddressRelease, 32'h60);
+    read_expect(AddressNco, 32'd0);
     read_expect(AddressBand, 32'd0);
-    check(nco_frequency == 32'd0 && loop_fields == '0, "frequency and fields cleared by core reset");
+    read_expect(AddressStore, 32'd0);
+    read_expect(AddressState, 32'h00);
+    read_expect(AddressStatus, 32'h4000);
+    write_expect(AddressStatus, 32'h4000, 1'b0);
+    read_expect(AddressStatus, 32'h0);
+    check(store_valid === 1'b0 && store_busy === 1'b0, "store invalid and idle after a core reset");
+
+    // the shadow is macro 1 again, which held the active table, and the held
+    // lower half is kept
+    read_store_word(3, 0, expected_active[8 * 3]);
+    read_store_word(3, 5, expected_active[8 * 3 + 5]);
+    value = {word_value(2, 2, 6)[63:32], 32'h1357_9BDF};
+    write_expect(coefficient_address(2, 2, 1'b1), value[63:32], 1'b0);
+    read_store_word(2, 2, value);
+
+    // the first swap needs every word again; no switch without a request
     for (int word = 4; word < 8; word++) begin
       write_store_word(3, word, word_value(3, word, 4));
     end
     swap_expect(1'b1);
     load_whole_store(5);
     swap_expect(1'b0);
+    read_expect(AddressStore, 32'b110);
+    core_cycles(600);
+    check(apply_count == apply_before, "the switch pending at the reset is dropped");
+    check(watched_cycles > 1000 && watch_faults == 0,
+          $sformatf("frequency 0, no band in force, no fields applied over %0d cycles after a core reset (%0d faults)",
+                    watched_cycles, watch_faults));
+
+    // the first switch applies the requested band, frequency and fields alike
     write_expect(AddressBand, 32'd3, 1'b0);
+    watch_after_reset = 1'b0;
     expect_switch(3, 800);
+    check(apply_count == apply_before + 1, "one switch after the reset");
+    check(band_in_force === 1'b1, "band in force after the first switch");
+    read_expect(AddressBand, 32'h033);
+    read_expect(AddressState, 32'h04);
   endtask
 
   // band switch timing and ordering
@@ -904,7 +967,7 @@ module config_tb;
     logic [31:0] data;
     logic        error;
 
-    check(nco_frequency == 32'd0 && loop_fields == '0, "no band applied after reset");
+    check(nco_frequency == 32'd0 && band_in_force === 1'b0, "no band in force after reset");
 
     // a request before the first swap waits for it
     write_expect(AddressBand, 32'd6, 1'b0);
