@@ -126,10 +126,9 @@ its previous-cycle digits. The far taps are computed one cycle ahead from a
 copy of the digit registers, and nothing else recirculates.
 
 The plan's overview calls the loop fourth order. Each ``G_j`` here places two
-zeros in the signal band and one at the notch. A third in-band zero would need
-row sums of 12 to 17 on the shipped bands, which overloads the quantizer at
-full-scale input, so the order of the shaping in the signal band is two, and
-its in-band noise is given below band by band.
+zeros in the signal band and one at the notch, so the order of the shaping in
+the signal band is two. The attempts at a higher order are described in "Loop
+order" below.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -399,6 +398,279 @@ model's sweep fails a band whose in-band noise is above -27 dB, whose notch is
 shallower than -15 dB, whose feedback bound reaches 3.5, that overloads under
 the full-scale input, that has a pole at or outside the unit circle, or that
 has a coefficient of more than three signed powers of two.
+
+Loop order
+~~~~~~~~~~
+
+The specification asks for a fourth-order loop, and the delivered loop is of
+second order in the signal band. What limits it is the parallel form. The
+error of source slot ``j`` reaches a quantizer no earlier than ``4 - j``
+samples later, so ``G_0`` has no terms at lags 1 to 3, and every further zero
+in the band costs a larger tap row sum. The row sum is held to 6.8 by the
+feedback bound, because that bound is what keeps a full-scale input from
+overloading the 4-bit quantizer.
+
+The earlier attempts were judged on paper or from a pole or row-sum figure:
+
+- The published notch stage with its cancellation one sample late puts a pole
+  at ``|z| = 1.28`` (1.38 three samples late). The model reproduces both
+  figures, and the loop is unstable.
+- A third in-band zero in the delivered tap layout needs row sums of 12 to 17
+  on the shipped bands, a feedback bound of 6 to 8.5 steps against the 3.5
+  that a full-scale input leaves.
+- A three-state loop with poles near the carrier needs seven to twelve
+  per-band complex multipliers on 14-bit words inside one-cycle recursions,
+  more coefficient bits than the band set holds (see "Why the loop is built
+  this way").
+
+Three further loops were designed for every shipped band and simulated bit by
+bit by ``model/loop_trials.py``, next to the delivered loop:
+
+- One pole. A per-slot recursion across one cycle adds ``p w[s,m]`` to the
+  feedback ``w[s,m+1]`` of the next cycle, which divides the whole feedback by
+  ``1 - p z^-4``. The pole ``p`` is a band field of three signed powers of two
+  per part, and the taps are those of the delivered loop.
+- Pole pair. The same with two poles per cycle at ``4 (f_c + o)`` and
+  ``4 (f_c - o)``, ``o`` from 0.015 to 0.045. This follows the shape of the
+  best long noise transfer found with many free taps, whose tail is a slowly
+  decaying oscillation about the carrier rather than a plain decay.
+- Error feedback over three past cycles. Every source slot feeds every
+  destination slot for two, three and four cycles back (48 far taps instead of
+  7), with no pole. It was chosen as the structure most likely to reach three
+  zeros, because a longer noise transfer reaches a given in-band noise at a
+  lower row sum, and because a finite transfer has no stability question.
+
+A loop with far taps on each slot's own digits two and three cycles back (8
+far taps, which fits the band set) was run as well, to see what the seven
+words can hold. The script designs each loop as ``band_set`` does
+(regularized least squares per source slot, taps and poles rounded to three
+signed powers of two, lowest in-band noise within the bound with a notch
+penalty below -18 dB), and then runs all 16 bands for 2^16 samples under each
+of three inputs: the model's full-scale two-tone input, one full-scale complex
+tone (32767 on I and Q) and a tone at 7.5% of full scale. It is run with
+
+.. code-block:: text
+
+   cd model && python3 loop_trials.py                 all trials, about 2 minutes
+   cd model && python3 loop_trials.py "three cycles"  one trial
+   cd model && python3 test_loop_trials.py
+
+and is deterministic (fixed seeds). Its simulator gives the same codes as the
+reference model for the delivered loop. The figures are measured as in "Noise
+transfer, in-band noise and notch depth", the notch against the same trial
+designed without a notch.
+
+.. list-table:: Trial loops over the 16 shipped bands
+   :header-rows: 1
+
+   * - loop
+     - in-band zeros
+     - in-band dB
+     - notch dB
+     - feedback bound
+     - peak ``|v|``
+     - overloads
+     - field bits
+   * - delivered
+     - 2 (1 on bands 0, 4, 9)
+     - -27.9 to -35.5
+     - -16.2 to -22.1
+     - 3.482
+     - 6.77
+     - 0
+     - 428
+   * - one pole
+     - 2 (1 on bands 0, 4, 9)
+     - -26.5 to -34.9
+     - -16.1 to -20.5
+     - 3.499
+     - 6.33
+     - 0
+     - 446
+   * - pole pair
+     - 2
+     - -29.7 to -32.8
+     - -4.7 to -20.4
+     - 3.488
+     - 5.88
+     - 0
+     - 464
+   * - own digits, two and three cycles back
+     - 2
+     - -31.4 to -36.2
+     - -16.5 to -21.0
+     - 3.469
+     - 6.54
+     - 0
+     - 446
+   * - three past cycles
+     - 3
+     - -36.3 to -37.9
+     - -15.1 to -19.3
+     - 3.498
+     - 6.01
+     - 0
+     - 1,166
+
+A zero is counted in the band when it lies within the signal band at a radius
+of 0.9 or more, and the column gives the fewest over the four ``G_j`` and the
+bands. The feedback bound is taken over the whole impulse response, poles
+included, and stays below 3.5 on every band and trial, so no trial can
+overload. Peak ``|v|`` is the largest quantizer input seen in the simulations
+(the quantizer saturates beyond -8.5 and 7.5). None of the 16 x 3 x 2^16
+samples of any trial overloaded, the recursive states stayed bounded, and the
+simulated in-band noise lies within 0.6 dB of ``S`` under the two-tone input
+and within 1.5 dB under the other two inputs, so there are no limit cycles in
+the band. The poles lie at 0.56 to 0.57 (one pole) and 0.84 (pair) per
+sample.
+
+.. list-table:: In-band noise and notch depth per band, dB
+   :header-rows: 1
+
+   * - band
+     - delivered
+     - one pole
+     - pole pair
+     - three past cycles
+   * - 0
+     - -27.9 / -19.7
+     - -26.5 / -18.6
+     - -29.8 / -4.7
+     - -36.5 / -19.1
+   * - 1
+     - -34.0 / -18.8
+     - -33.2 / -19.1
+     - -29.9 / -16.9
+     - -36.4 / -18.2
+   * - 2
+     - -34.1 / -20.3
+     - -33.2 / -19.0
+     - -29.9 / -16.9
+     - -36.7 / -18.8
+   * - 3
+     - -34.3 / -19.4
+     - -33.6 / -18.1
+     - -31.7 / -17.7
+     - -37.3 / -17.9
+   * - 4
+     - -28.0 / -19.5
+     - -26.6 / -18.4
+     - -29.8 / -4.7
+     - -36.3 / -19.0
+   * - 5
+     - -35.5 / -16.2
+     - -34.9 / -16.1
+     - -32.8 / -15.1
+     - -37.9 / -15.1
+   * - 6
+     - -34.4 / -19.6
+     - -33.5 / -19.4
+     - -31.0 / -16.8
+     - -37.1 / -18.8
+   * - 7
+     - -34.1 / -20.2
+     - -33.4 / -19.0
+     - -30.0 / -16.9
+     - -37.4 / -18.8
+   * - 8
+     - -34.2 / -19.2
+     - -33.6 / -18.0
+     - -31.6 / -17.3
+     - -36.9 / -18.5
+   * - 9
+     - -27.9 / -19.7
+     - -26.6 / -18.5
+     - -29.7 / -4.7
+     - -36.6 / -19.0
+   * - 10
+     - -34.6 / -22.0
+     - -34.0 / -19.7
+     - -32.3 / -18.9
+     - -37.7 / -18.0
+   * - 11
+     - -34.2 / -21.4
+     - -33.2 / -19.1
+     - -31.6 / -17.3
+     - -37.4 / -18.0
+   * - 12
+     - -34.9 / -22.1
+     - -33.9 / -18.8
+     - -32.2 / -19.1
+     - -37.7 / -18.2
+   * - 13
+     - -34.2 / -19.2
+     - -33.5 / -19.1
+     - -31.6 / -17.2
+     - -37.4 / -18.0
+   * - 14
+     - -34.1 / -21.5
+     - -33.3 / -20.5
+     - -31.7 / -17.9
+     - -37.8 / -18.6
+   * - 15
+     - -34.8 / -21.5
+     - -34.1 / -19.5
+     - -32.6 / -20.4
+     - -37.5 / -19.3
+
+The poles give nothing under the bound. A recursion that closes in one cycle
+updates once per cycle, so its denominator is a polynomial in ``z^-4``, and a
+pole placed near the carrier has images at the carrier plus 1/4, 1/2 and 3/4,
+where the gain and the impulse response's row sum rise. Cancelling the images
+takes numerator terms, which are more per-band coefficients. Within the bound
+the design picks the smallest pole offered (0.1 per cycle for one pole, 0.5
+for the pair), and the loop is then the delivered one with a slightly
+different rounding, or worse. The pair also loses the notch on the three bands
+whose notch lies near the carrier.
+
+The three-past-cycle loop reaches three in-band zeros and the notch on every
+band, within the bound and at full scale, and gains 2.4 to 8.7 dB. It needs 64
+complex taps per band, 1,166 field bits (19 words) against the 448 of words 1
+to 7. A band set of 20 words would leave the two 128x64 macros room for 6
+bands instead of 16. Trimmed to what the seven words hold (the fourth row of
+the first table), the loop is back to two zeros.
+
+.. list-table:: Per-band bits and one-cycle recursions, per slot and component
+   :header-rows: 1
+
+   * - loop
+     - field bits
+     - one-cycle recursions
+     - operands
+     - other per-cycle paths
+   * - delivered
+     - 428
+     - quantizer
+     - 13, five 3:2 levels, 10-bit adder, digit logic
+     - far term, 4 terms of the digits
+   * - one pole
+     - 446
+     - quantizer, pole state
+     - 13 as delivered; 15 (8 terms with derived taps ``p a + b``, 6 shifts of
+       the state, the carried bits), six levels, 14-bit adder
+     - 16 derived taps and their triples formed at each band load
+   * - pole pair
+     - 464
+     - quantizer, pole state
+     - 13 as delivered; at least 21 (8 terms, 12 shifts for the sum of the
+       poles, the product of the poles on a second state), seven levels
+     - as one pole
+   * - three past cycles
+     - 1,166
+     - quantizer
+     - 13 as delivered
+     - far term, 8 terms of the digits plus a registered sum of the older
+       cycles, no recursion
+
+Only the three-past-cycle loop gives a third zero, and it leaves the one-cycle
+recursion as delivered, but it fails the band set, so the delivered loop
+stays. The best figure is three in-band zeros and the notch at -36.3 to -37.9
+dB, with no overload at full scale, and what limits it is the coefficient
+store. A fourth zero would show little in the figures as the loop is built.
+The second digit is shaped only by the first-order comb and the remainder
+not at all, and together they put a floor of -39.6 dB under every band.
+Lowering that floor means carrying the second digit through the taps as well,
+eight more operands in the quantizer sum.
 
 Pipeline and control
 ~~~~~~~~~~~~~~~~~~~~
