@@ -41,7 +41,7 @@ endef
 STAMPS := $(BUILD)/stamps
 
 # synthesis
-$(STAMPS)/synth: $(RTL_FILES) flow/config.mk FORCE
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl flow/synth_canonicalize.tcl FORCE
 	$(call stamp,$(ORFS_MAKE))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth

@@ -29,3 +29,9 @@ export SYNTH_ARGS     = -noabc
 # every module keeps its name, so cells can be counted and placed per unit
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the netlist keeps every RTL register under its own name, so that it can be
+# compared with the RTL register by register: no state machine recoding, and
+# no merging of equal flip-flops
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_HOME)/flow/synth_canonicalize.tcl
+export SYNTH_SCRIPT           = $(PROJECT_HOME)/flow/synth.tcl

@@ -122,3 +122,13 @@ column.
      - not run
      - 13,524
      - ``first-interpolator-23-taps.rst``
+   * - register names kept through synthesis (23 taps)
+     - synthesized, floorplan; sign-off ``rtl`` only
+     - 74,778
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,391
+     - ``register-names.rst``

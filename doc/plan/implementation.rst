@@ -56,6 +56,23 @@ so every flip-flop is a ``DFFHQNx*`` that the scan stage can replace.
 module, so that cells carry their unit's name for counting and for the
 floorplan regions.
 
+The netlist keeps every RTL register as flip-flops of its own, named after
+the register, so that sign-off can compare it with the RTL register by
+register. Two hooks change the stock script for this. The canonicalize step
+(``flow/synth_canonicalize.tcl``) maps the register arrays of the
+interpolator branches to flip-flops, as the RTL is read, and marks every
+flip-flop ``keep``. Without the mark, Yosys merges registers that have the
+same inputs, such as the first interpolator's last delay stage and its
+delayed output, the low and sign bits of the modulator's taps and triples,
+the mixer's top control bits, the AHB slave's write index and address bits,
+and the alignment's release flag and run flag. The synthesis script
+(``flow/synth.tcl``) runs the stock one with ``synth -nofsm``, so that the
+configuration unit's access state and target and the bridges' states keep
+their RTL encoding, and takes the mark off just before the flip-flops are
+mapped, so that flops nothing reads are still removed. On the 23-tap RTL
+this adds 98 flip-flops and 293 cells (0.3% of the cell area), and the slack
+at the slow corner before placement is no worse.
+
 ``make synth`` writes the cell count of each unit to
 ``build/flow/synth_units.txt``. The planned size of each unit is its count
 in the synthesis of the 23-tap RTL, given below with the first estimates
