@@ -108,6 +108,7 @@ test: ci-flow
 	  echo "check_floorplan passed a floorplan with planted faults"; exit 1; fi
 	@for check in pins macros chains keepouts; do \
 	  grep "^FAIL $$check:" $(BUILD)/check_faults.log || { echo "check_floorplan missed the planted $$check fault"; exit 1; }; done
+	@grep "^FAIL chains:.*ends on a first stage [1-9]" $(BUILD)/check_faults.log || { echo "check_floorplan missed the chain that ends on a first stage"; exit 1; }
 	@echo "check_floorplan failed on each planted fault, as it must"
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-bad
 

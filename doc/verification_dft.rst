@@ -60,7 +60,10 @@ failure.
 Not checked: capture (``scan_en`` 0), the functional paths, shift timing,
 the ten reset synchronizer flip-flops that are not on a chain, and whether
 every scan flip-flop belongs to a chain. The last is held by the floorplan
-check, which also traces the chains.
+check, which also traces the chains. That check fails as well when a chain
+ends on the first stage of a crossing, found by structure as the plan defines
+it (section Scan), and its planted faults include chain 5 stitched again to
+end on a status synchronizer's first stage.
 
 Reset check
 -----------
@@ -208,6 +211,15 @@ an earlier global placement, whose core chains held 733 flip-flops each.
      - earlier database, wrong expected lengths
      - FAIL on chains 6 and 7 alone (392 of 800 and 362 of 798 bits)
      - 533 s
+
+The stitch first tested only the cell that drives a flip-flop's ``D``
+directly. Behind every ``QN`` there is an inverter, so the test found no
+first stage, and chain 5 ended on ``u_ahb.u_status.u_status_sync.stage[8]``,
+which sign-off's crossing check failed after layout. With the structural test
+the stitch of the same global placement keeps all 170 first stages away from
+the chain ends (chain 5 now ends on a second stage). Its database passed the
+scan shift with chains of 83, 89, 90 and 752 or 753 flip-flops, every bit
+matched, in 239 s of simulation.
 
 The placed database of an earlier flow run, whose stitch had moved each
 ``scan_out`` port onto its chain's net, failed on all sixteen chains. Its old

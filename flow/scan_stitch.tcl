@@ -64,19 +64,52 @@ foreach inst [$block getInsts] {
   dict set location $inst [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# a synchronizer's first stage takes its D straight from a flop of another clock
-proc first_stage {inst clock} {
-  set driver [driver_of [[$inst findITerm D] getNet]]
-  if {$driver eq ""} {
-    return 0
+# first stages of crossings: D reached, through any logic, from a register of another clock
+# or from a port not timed against the flop's own clock. The timer's fan-in honours case
+# analysis, so the reset bypasses that scan_mode holds off do not count.
+proc port_clocks {port} {
+  global port_clock_cache
+  if {![info exists port_clock_cache($port)]} {
+    set clocks {}
+    foreach end [find_timing_paths -from [get_ports $port] -group_path_count 10 -endpoint_path_count 1] {
+      set launch [get_property $end startpoint_clock]
+      if {$launch ne "NULL"} {
+        lappend clocks [get_name $launch]
+      }
+    }
+    set port_clock_cache($port) [lsort -unique $clocks]
   }
-  set source [$driver getInst]
-  if {![[$source getMaster] isSequential] || [string match ICG* [[$source getMaster] getName]]} {
-    return 0
-  }
-  set root [clock_root [$source findITerm CLK]]
-  return [expr {$root ne "" && [lindex $root 0] ne $clock}]
+  return $port_clock_cache($port)
 }
+
+proc first_stage {inst clock} {
+  set data [get_pins [get_full_name [get_cells [$inst getName]]]/D]
+  foreach start [get_fanin -flat -startpoints_only -to $data] {
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm ne "NULL"} {
+      set root [clock_root $iterm]
+      if {$root ne "" && [lindex $root 0] ne $clock} {
+        return 1
+      }
+    } else {
+      if {[sta::is_clock_src $start]} continue
+      if {$clock ni [port_clocks [get_full_name $start]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set first_stages [dict create]
+dict for {clock flops} $domains {
+  foreach inst $flops {
+    if {[first_stage $inst $clock]} {
+      dict set first_stages $inst $clock
+    }
+  }
+}
+puts "scan: [dict size $first_stages] first stages of crossings, kept from the chain ends"
 
 # order each clock's flops along horizontal bands, alternating direction, and cut the
 # order into its chains of equal length
@@ -104,10 +137,10 @@ dict for {clock flops} $domains {
 
     # no chain may end on a first stage, whose output must reach only its second stage
     for {set at [expr {[llength $chain] - 1}]} {$at >= 0} {incr at -1} {
-      if {![first_stage [lindex $chain $at] $clock]} break
+      if {![dict exists $first_stages [lindex $chain $at]]} break
     }
     if {$at < 0} {
-      error "chain [lindex $indices $part] holds only synchronizer first stages"
+      error "chain [lindex $indices $part] holds only first stages of crossings"
     }
     set chain [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
     dict set chains [lindex $indices $part] $chain

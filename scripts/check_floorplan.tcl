@@ -179,15 +179,6 @@ proc clocks_of {inst} {
   return [lsort -unique [lmap clock [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] clocks] { get_name $clock }]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # loads of a net, seen through buffers and inverters that repair has added
 proc loads_through {net} {
   set found {}
@@ -208,6 +199,17 @@ proc loads_through {net} {
     }
   }
   return $found
+}
+
+proc port_clocks {port} {
+  set clocks {}
+  foreach end [find_timing_paths -from [get_ports $port] -group_path_count 10 -endpoint_path_count 1] {
+    set launch [get_property $end startpoint_clock]
+    if {$launch ne "NULL"} {
+      lappend clocks [get_name $launch]
+    }
+  }
+  return [lsort -unique $clocks]
 }
 
 set chain_clocks {rx0_clk rx1_clk rx2_clk rx3_clk hclk hclk}
@@ -238,19 +240,29 @@ for {set index 0} {$index < 16} {incr index} {
   }
   incr chained $length
 
-  # a first stage takes D straight from a flop of another clock
+  # a first stage takes its D, through any logic that case analysis leaves open, from a
+  # register of another clock or from an input port not timed against its own clock
   set end_stage 0
   if {$last ne ""} {
-    set driver [driver_of [[$last findITerm D] getNet]]
-    while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
-    }
-    if {$driver ne "" && [[[$driver getInst] getMaster] isSequential] && ![[[$driver getInst] getMaster] isBlock]} {
-      set end_stage [expr {[clocks_of [$driver getInst]] ne [clocks_of $last]}]
+    set own [clocks_of $last]
+    set data [get_pins [get_full_name [get_cells [$last getName]]]/D]
+    foreach start [get_fanin -flat -startpoints_only -to $data] {
+      if {[sta::sta_to_db_pin $start] ne "NULL"} {
+        set launch [lsort -unique [lmap clock [get_property $start clocks] { get_name $clock }]]
+        if {![llength $launch]} continue
+      } elseif {[sta::is_clock_src $start]} {
+        continue
+      } else {
+        set launch [port_clocks [get_full_name $start]]
+      }
+      if {$launch ne $own} {
+        set end_stage 1
+      }
     }
   }
   set ok [expr {$ended && $length > 0 && $clocks eq [list [lindex $chain_clocks $index]] && !$end_stage}]
-  verdict chains $ok "chain $index: $length flops on $clocks, reaches scan_out $ended, ends on a first stage $end_stage"
+  set end_name [expr {$last eq "" ? "none" : [$last getName]}]
+  verdict chains $ok "chain $index: $length flops on $clocks, reaches scan_out $ended, ends on a first stage $end_stage ($end_name)"
 }
 set scan_flops [llength [lmap inst $cells { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]]
 verdict chains [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"

@@ -454,10 +454,22 @@ invert, which a shift test must allow for. The ten flip-flops of the five
 reset synchronizers have an asynchronous reset, which no scan flip-flop in the
 kit has, and stay out of the chains. After global placement each clock's scan
 flip-flops are ordered along 5.4 um horizontal bands, alternating in
-direction, and the order is cut into that clock's chains of equal length. No
-chain may end on a synchronizer's first stage (a flip-flop whose ``D`` comes
-straight from another clock's flip-flop); such a flip-flop is moved away from
-the end. ``scan_in`` and ``scan_out`` keep their port buffers.
+direction, and the order is cut into that clock's chains of equal length.
+``scan_in`` and ``scan_out`` keep their port buffers.
+
+No chain may end on the first stage of a crossing, because that flip-flop
+would then drive ``scan_out`` as well as its second stage. A first stage is a
+scan flip-flop whose ``D`` is reached, through any logic that the functional
+mode's case analysis leaves open, from a register or macro clocked by another
+clock port, or from an input port that is not timed against the flip-flop's
+own clock. A flip-flop's clock is the port found by tracing its clock pin back
+through buffers, inverters and clock gates. The test does not depend on
+register names, and it sees through the inverter that every ``QN`` output
+needs and through the reset bypass that ``scan_mode`` holds off. It finds 170
+first stages: the 86 first stages of the ``bit_synchronizer`` instances and
+84 registers that take held data, which are the core's copy of a bridged
+access and the ``hclk`` answer registers. Where a chain would end on first
+stages, its last flip-flop that is not one is moved to the end.
 
 .. list-table::
    :header-rows: 1

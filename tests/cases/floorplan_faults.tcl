@@ -32,3 +32,44 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# chain 5 re-stitched to end on the first synchronizer stage that it holds
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set order {}
+set net [[$block findBTerm {scan_in[5]}] getNet]
+while {[set load [scan_load $net]] ne ""} {
+  lappend order [$load getInst]
+  set net [[[$load getInst] findITerm QN] getNet]
+}
+set stage [lindex [lmap inst $order { if {![string match *_sync/stage* [$inst getName]]} continue; set inst }] 0]
+set next [lindex $order [expr {[lsearch $order $stage] + 1}]]
+set last [lindex $order end]
+
+set taken [[$stage findITerm SI] getNet]
+[$next findITerm SI] disconnect
+[$next findITerm SI] connect $taken
+[$stage findITerm SI] disconnect
+[$stage findITerm SI] connect [[$last findITerm QN] getNet]
+foreach iterm [[[$block findBTerm {scan_out[5]}] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [[$iterm getInst] findITerm A]
+  }
+}
+$port_buffer disconnect
+$port_buffer connect [[$stage findITerm QN] getNet]
