@@ -368,7 +368,7 @@ Power grid
      - default
    * - M5
      - straps
-     - 0.12 um, 5.4 um (2.4 um over macros)
+     - 0.12 um, 5.4 um (0.216 um, 1.2 um over macros)
      - default, to M2 and to the macros' M4 bars
    * - M6
      - straps
@@ -376,7 +376,7 @@ Power grid
      - default
    * - M7
      - straps
-     - 0.544 um, 10.8 um
+     - 0.544 um, 10.8 um (2.7 um over macros)
      - cut pitch 0.078 um
    * - M8
      - chip grid
@@ -389,19 +389,33 @@ Power grid
 
 The default via arrays between M6 and M7 put cuts 34 nm apart where the
 rules want 45 nm, and those between M8 and M9 fail the GDS check, so both
-connections set a cut pitch; M7 to M8 takes the same 0.078 um as M6 to M7,
-which is the V7 cut width and spacing. The macros' supply pins are M4 bars
-across their whole width; a macro grid adds M5 straps over each macro and
-connects them to the bars and to M6. The grid stage fails unless each supply
+connections set a cut pitch. M7 to M8 takes the same 0.078 um as M6 to M7,
+which is the V7 cut width and spacing. The grid stage fails unless each supply
 is one connected piece.
 
-The chip's bumps stand 40 um apart for each rail, in both directions, each
-centred on an M9 strap of its rail: VDD on every other VDD strap, VSS on every
-other VSS strap, with the VSS rows 20 um north of the VDD rows. A bump's pad is
-16 um wide and joins the strap under it over that width. The static drop is
-judged at SS with each bump fed at three points along its strap, 7 um apart,
-which ``scripts/bump_sources.tcl`` derives from the grid (18 VDD and 13 VSS
-bumps land on the L).
+The macros' supply pins are M4 bars across their whole width. A macro grid,
+applied to every instance of the three macro types wherever it is placed,
+draws M5 straps over each macro and its halo, connected to the bars and to the
+core's M6, and M7 straps that carry the macro's current to each M8 strap they
+cross. The core's M5 and M7 straps stop at the halo. Its M6 straps run on
+across the macros, because the cells in the channels between the sine tables
+take their supply from them.
+
+The chip's bumps stand in rows 20 um apart, centred over the height on which a
+16 um pad lands wholly on an M9 strap, and every row holds bumps of both
+rails. The M9 straps alternate between VSS and VDD every 10 um. Counted from
+the west edge, row m has a bump on each strap whose index is 4m or 4m + 5,
+modulo 8. Each rail's bumps are thus 40 um apart along its straps, its bumped
+straps are 40 um apart, and neighbouring columns of one rail are staggered by
+20 um, which gives each rail the bump density of a 40 um array. Both rails
+have bumps in the row nearest the south edge and on the straps nearest the
+west edge, and each has one within 20 um of the notch's inner corner. A pad
+joins its strap over its whole width, so the static drop is judged at SS with
+each bump fed at three points along its strap, 7 um apart, which
+``scripts/bump_sources.tcl`` derives from the grid. On the present outline 19
+VDD and 18 VSS bumps land, six of each rail on the lower arm. The five rows
+that cross the full width alternate between three and two bumps of each rail,
+which leaves one rail a bump ahead.
 
 Clock tree plan
 ~~~~~~~~~~~~~~~
