@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] corners.tcl]
 set build $::env(BACKEND_BUILD)
-set final $::env(FINAL_DIR)
 set eco $::env(ECO_DIR)
 file mkdir $eco
 
-read_db $final/6_final.odb
+# the routed database with its extracted parasitics, as sign-off reads them
+read_db $build/5_2_route.odb
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $eco/5_2_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $final/6_final.spef
+  read_spef -corner $corner $eco/5_2_route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -30,6 +32,7 @@ proc report_slack {stage} {
   report_tns -digits 1
 }
 report_slack "eco start"
+report_check_types -max_slew -max_capacitance -violators
 
 # every instance as it stands, to find what the repair touches
 set block [ord::get_db_block]
@@ -42,6 +45,9 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] slvt_guard.tcl]
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 repair_timing -hold -hold_margin 5
@@ -104,5 +110,6 @@ puts "eco: $markers router markers"
 
 estimate_parasitics -global_routing
 report_slack "eco end, global-route estimate"
+report_check_types -max_slew -max_capacitance -violators
 
-write_db $eco/7_eco.odb
+write_db $build/5_3_eco.odb

@@ -58,6 +58,13 @@ foreach {port clock} {core_rst_n core_clk rx0_rst_n rx0_clk rx1_rst_n rx1_clk rx
   set_false_path -setup -from [get_ports $port]
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# the hold buffers load nets again, and a 99-pin net of the sample assembler came
+# out 15 ps over the slew limit once extracted, so slew and load are repaired
+# again with a margin for the extraction
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt

@@ -45,11 +45,19 @@ $(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route | $(BACKEND)/4_cts.odb
 	$(call backend_run,route)
 route: $(BACKEND)/5_2_route.odb
 
-# fill, final database, netlist, GDS, parasitics
-$(BACKEND_STAMPS)/finish: $(BACKEND_STAMPS)/route flow/finish.tcl $(BACKEND_COMMON) FORCE
+# ECO on the routed database with extracted parasitics: slew, setup and hold
+# repaired by sizing and buffering, touched nets routed again; no macro moves
+$(BACKEND_STAMPS)/eco: $(BACKEND_STAMPS)/route flow/eco.tcl $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
-$(BACKEND_FINAL)/6_final.odb: $(BACKEND_STAMPS)/finish | $(BACKEND)/5_2_route.odb
-	$(call backend_run,finish,ROUTED_DB=$(BACKEND)/5_2_route.odb)
+$(BACKEND)/5_3_eco.odb: $(BACKEND_STAMPS)/eco | $(BACKEND)/5_2_route.odb
+	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO))
+eco: $(BACKEND)/5_3_eco.odb
+
+# fill, final database, netlist, GDS, parasitics
+$(BACKEND_STAMPS)/finish: $(BACKEND_STAMPS)/eco flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(backend_stamp)
+$(BACKEND_FINAL)/6_final.odb: $(BACKEND_STAMPS)/finish | $(BACKEND)/5_3_eco.odb
+	$(call backend_run,finish,ROUTED_DB=$(BACKEND)/5_3_eco.odb)
 finish: $(BACKEND_FINAL)/6_final.odb
 
 # hand-off views: one openroad session for each Liberty corner
@@ -67,14 +75,6 @@ $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).lef: $(BACKEND_STAMPS)/views | $(BACKEND_FINA
 	cp $(BACKEND_FINAL)/6_final.spef $(BACKEND_VIEWS)/$(DESIGN_NAME_BE)_fast.spef
 	cp $(BACKEND_FINAL)/$(DESIGN_NAME_BE).lef $@
 views: $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).lef
-
-# scripted ECO on the routed database, then fill and stream as for the main run
-$(BACKEND_STAMPS)/eco: $(BACKEND_STAMPS)/finish flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON) FORCE
-	$(backend_stamp)
-$(BACKEND_ECO)/final/6_final.odb: $(BACKEND_STAMPS)/eco | $(BACKEND_FINAL)/6_final.odb
-	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO))
-	$(call backend_run,finish,ROUTED_DB=$(BACKEND_ECO)/7_eco.odb FINAL_DIR=$(BACKEND_ECO)/final,_eco)
-eco: $(BACKEND_ECO)/final/6_final.odb
 
 backend: views
 
