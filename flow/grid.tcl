@@ -34,17 +34,26 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# their supply pins are M4 bars across the whole width, reached by M5 straps of their own;
-# M7 straps over each macro take its current to every M8 strap it crosses
+# their supply pins are M4 bars across the whole width, reached by M5 straps of their own
 # M6 stays the core's: a macro grid on M6 would cut the core straps at each halo and
 # leave the cells in the channels between macros fed along M5 alone
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 0.54 1.08 0.54}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeram7_128x64} \
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.2 -offset 0.6
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.352 -pitch 2.7 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
+
+# the sine tables draw most of the macro current, so M7 straps over each table take
+# it to every M8 strap it crosses. The coefficient store keeps the core's M7: its two
+# macros are stacked 2.16 um apart, and the channel between their M7 grids is too
+# narrow for pdngen to repair (PDN-0179)
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid tables -layer M5 -width 0.216 -spacing 0.072 -pitch 1.2 -offset 0.6
+add_pdn_stripe -grid tables -layer M7 -width 0.544 -spacing 0.352 -pitch 2.7 -offset 0.4
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tables -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
