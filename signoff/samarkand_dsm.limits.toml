@@ -117,3 +117,8 @@ max = 56
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: the L sized at 53% utilization with the frozen netlist, as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 32249
