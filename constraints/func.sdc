@@ -6,6 +6,8 @@ set lanes {0 1 2 3}
 # core clock
 set core_period [expr {$shift ? 10000.0 : 888.889}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
+# jitter and margin of the divider clock: the specification's 27 ps on setup and 8 ps on hold,
+# kept in shift because the specification gives every clock the same figures in both modes
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -13,6 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set lane_period [expr {$shift ? 10000.0 : 3555.556}]
 foreach lane $lanes {
   create_clock -name rx${lane}_clk -period $lane_period [get_ports rx${lane}_clk]
+  # jitter and margin of a recovered clock: the specification's 100 ps on setup and 8 ps on hold
   set_clock_uncertainty -setup 100 [get_clocks rx${lane}_clk]
   set_clock_uncertainty -hold 8 [get_clocks rx${lane}_clk]
 }
@@ -20,6 +23,7 @@ foreach lane $lanes {
 # fabric clock
 set fabric_period [expr {$shift ? 10000.0 : 2500.0}]
 create_clock -name hclk -period $fabric_period [get_ports hclk]
+# jitter and margin of the fabric clock: the specification's 75 ps on setup and 8 ps on hold
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
@@ -29,7 +33,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode
 # scan_mode selects the reset bypass and scan_en the scan path, so each mode holds both
+# scan_mode 0 sends every reset through its synchronizer; 1 hands the resets to the tester
 set_case_analysis $shift [get_ports scan_mode]
+# scan_en 0 times every scan flop from D; 1 times the chains through SI, with every clock gate open
 set_case_analysis $shift [get_ports scan_en]
 
 # drivers and loads
@@ -37,6 +43,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # derates
+# 5% early and late on cells and nets, the specification's on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -72,6 +79,7 @@ set_input_delay {*}$outside -min 0 [get_ports frame_strobe]
 # so the budget counts from the clock pin and the tree's insertion delay is part of it
 set ports [get_ports {dac_i* dac_q*}]
 if {$shift} {
+  # the tester samples the codes like every other port, against the mean arrival
   set_output_delay {*}[at_mean_arrival core_clk] -max $tester $ports
   set_output_delay {*}[at_mean_arrival core_clk] -min 0 $ports
 } else {
@@ -104,7 +112,9 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 if {!$shift} {
   # scan ports carry nothing while scan_en is low; shift mode times them
+  # scan_in reaches only the SI pins, which scan_en 0 ignores
   set_false_path -from [get_ports scan_in*]
+  # scan_out follows the last flop of its chain, which nothing outside samples in this mode
   set_false_path -to [get_ports scan_out*]
 }
 
@@ -137,12 +147,15 @@ proc registers {pattern} {
 }
 
 proc bound_crossing {from to} {
+  # 700 ps from launch to capture without clock latency, the specification's crossing bound
   set_max_delay 700 -ignore_clock_latency -from $from -to $to
+  # cut hold on the same paths, since launch and capture are unrelated
   set_false_path -hold -from $from -to $to
 }
 
 if {!$shift} {
   # core_rst_n and rxN_rst_n are asserted asynchronously and released through their synchronizers
+  # bounded in func only: in shift scan_mode bypasses the synchronizers and the pins are tester inputs
   bound_crossing [get_ports core_rst_n] [registers u_core_reset/*]
   foreach lane $lanes {
     bound_crossing [get_ports rx${lane}_rst_n] [registers "g_lane\[$lane\].u_lane_reset/*"]
