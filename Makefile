@@ -131,6 +131,7 @@ signoff: place
 	exit $$status
 
 # the layout picture of the README, from the final database
-picture: $(BACKEND_FINAL)/6_final.odb
-	PICTURE_DB=$< PICTURE_DEF=$(BACKEND)/picture.def $(OPENROAD) scripts/write_def.tcl
-	PICTURE_DEF=$(BACKEND)/picture.def PICTURE_PNG=$(CURDIR)/runs/img/layout.png $(PYTHON_EXE) scripts/layout_picture.py
+# the database is no prerequisite, so a missing one fails here instead of starting a layout run
+picture:
+	PICTURE_DB=$(BACKEND_FINAL)/6_final.odb PICTURE_CELLS=$(BACKEND)/picture_cells.txt $(OPENROAD) scripts/layout_cells.tcl
+	PICTURE_CELLS=$(BACKEND)/picture_cells.txt PICTURE_PNG=runs/img/layout.png $(PYTHON_EXE) scripts/layout_picture.py
