@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export NUM_CORES
 export NETLIST := $(BUILD)/1_synth.v
 
-.PHONY: all synth floorplan place ci-flow model test clean FORCE
+.PHONY: all synth floorplan place ci-flow model test restart-report clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds
@@ -97,6 +97,11 @@ ci-flow: $(BUILD)/3_1_global.odb
 # checks
 model:
 	bash model/run_murphi.sh model/*.m
+
+# latency of every link restart, on the RTL and on the final netlist
+restart-report:
+	$(PYTHON) scripts/restart_report.py rtl --rst build/restarts/rtl.rst
+	$(PYTHON) scripts/restart_report.py netlist build/backend/final/6_final.v --rst build/restarts/netlist.rst
 
 test: ci-flow
 	@set -e; for script in model/test_*.py; do echo "== $$script"; $(PYTHON) $$script; done
