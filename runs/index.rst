@@ -132,3 +132,13 @@ column.
      - not run
      - 13,391
      - ``register-names.rst``
+   * - modulator region trials (four regions, two netlists)
+     - global placement
+     - 74,778 to 79,494 synthesized
+     - -1,054 to -500 against -149 and -81 without a region
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``modulator-region.rst``

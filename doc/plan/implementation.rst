@@ -258,40 +258,57 @@ check.
    * - lower arm
      - the whole arm south of the notch line
      - the eight sine tables, their output registers, the modulator
-     - 42.6%
+     - 41.0%
    * - mixer band
      - 20 um north of the notch line, east of the west strip
      - the four slot mixers
-     - 46.5%
+     - 50.4%
    * - west edge
      - 30 um wide, from the notch line to the north band
      - AHB slave, bridge, core registers, coefficient store
-     - 51.3%
+     - 49.9%
    * - upper centre
      - the rest of the upper arm
      - sample assembler and both interpolators
-     - 55.8%
+     - 52.4%
    * - north band
      - 30 um against the north edge
      - elastic buffers, lane receivers, alignment
-     - 35.7%
+     - 37.6%
 
-The placer balances the regions without fences, so the units settle where
-their connections pull them. The mixers spread over the lower arm and the
-mixer band around the tables, as planned, but the modulator lands in the
-upper arm, between the mixers and the coefficient store (5% to 95% of its
-cells within x 32 to 114 um, y 81 to 143 um), while the plan puts it against
-the notch's west edge. Two trials looked for the pull. With the 448-bit field
+The densities are those of the closure run's global placement (23 taps,
+register names kept). The placer balances the regions without fences, so the
+units settle where their connections pull them. The mixers spread over the
+lower arm and the mixer band around the tables, as planned, but the modulator
+lands in the upper arm, between the mixers and the coefficient store (5% to
+95% of its cells within x 37 to 123 um, y 81 to 139 um), while the plan puts
+it against the notch's west edge. Its loop meets timing there: the worst
+slack on ``core_clk`` is -96.6 ps after global placement and +4.2 ps after
+the placement stage's repair.
+
+Two trials on the 35-tap netlist looked for the pull. With the 448-bit field
 bus from the coefficient store cut before global placement, the modulator
 moved east against the notch (x 114 to 198 um, y 58 to 116 um) and its worst
 loop path at global placement went from -121.4 to -79.2 ps. Carrying the
 fields as one 64-bit word a cycle into staging registers inside the modulator
 did not repeat that: the modulator settled at x 71 to 182 um, y 85 to 129 um,
 and the worst path at the same stage was -135.5 ps (TNS -41.5 ns against
--31.1 ns), so the RTL keeps the 448-bit bus. A fence of type ``INCLUSIVE`` for
-the modulator stops global placement with GPL-0301: the placer charges
-3,428 um2 of fixed cells to a 2,266 um2 region in the lower arm that holds
-none, so the modulator's place is still open.
+-31.1 ns), so the RTL keeps the 448-bit bus.
+
+Holding the modulator in a region against the notch was tried three ways
+(run record "Modulator region trials"). The global placer places a region's
+cells in a pass of their own, and charges every placement blockage of the
+block to each region, the notch's own blockage among them, which is what
+stopped the first fence with GPL-0301. Relaxing that blockage to a density of
+100% while the placer runs removes the charge, since the notch has no rows
+anyway. A region wrapping the notch's inner corner (the lower arm east of the
+tables and a band above the notch line) spread the modulator over 110 x 73 um
+and left its loop at -1,054 ps after global placement against -149 ps without
+the region; a box of 70 x 66 um above the notch diverged at 69% density
+(GPL-0307); and a box of 75 x 72 um there gave -500 ps against -81 ps before
+repair, and the legalizer could not place 43 of the repair buffers. A region
+pass is not timing-driven, and the field bus stretches across it, so the
+modulator is left to the timing-driven placer.
 
 Macros
 ~~~~~~
