@@ -103,7 +103,30 @@ foreach name [lsort -unique $touched] {
 puts "eco: $changed new, moved or changed cells, $rerouted nets routed again"
 
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+write_db $eco/5_3_eco_unrouted.odb
+
+# the router can find no access to a pin whose neighbours moved, on a net that the
+# edits did not touch (DRT-1231); that net loses its wires and the route runs again
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco/route_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "eco: detailed route failed ($message)"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 set markers [expr {[file exists $eco/route_drc.rpt] ?
   [regexp -all -line {^violation type} [read [open $eco/route_drc.rpt]]] : 0}]
 puts "eco: $markers router markers"
