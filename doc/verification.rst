@@ -632,3 +632,229 @@ present test fail:
 The ``band`` test's first check compared the loop fields with 0 after the
 power-on reset, which held only because Verilator starts every variable at 0.
 It now checks the frequency word and ``band_in_force``.
+
+Hand-off views
+--------------
+
+``make views-check`` reads every view that ``make views`` hands off back into
+a tool that consumes it, compares the timing model with flat timing of the
+final netlist, and then runs the same checks on a copy of the views with
+planted faults. ``make signoff`` runs it with the other backend checks, after
+the views are written. Every check runs to the end and prints a verdict line,
+and a view that its tool cannot read fails. The verdicts are collected in
+``build/backend/reports/views/views_check.txt`` and the comparison in
+``model_comparison.txt`` beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read by
+     - checked
+   * - abstract ``samarkand_dsm.lef``
+     - OpenROAD, ``read_lef`` after the kit's technology LEF
+       (``scripts/check_abstract.tcl``)
+     - The macro is of class ``BLOCK``, ``VDD`` and ``VSS`` carry shapes on
+       M8 and M9, and the signal pins are exactly the netlist's port bits.
+   * - timing model ``samarkand_dsm_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - OpenROAD, ``read_liberty -corner`` for each, linked as the block in a
+       top that wires every port out (``scripts/check_abstract.tcl``)
+     - Each library's nominal voltage and temperature are its corner's
+       (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C). The ports are
+       exactly the netlist's, and a lane, fabric and core arc is timed at
+       every corner.
+   * - layout ``samarkand_dsm.gds``
+     - KLayout (``scripts/check_gds.py``)
+     - The only top cell is ``samarkand_dsm``, and its bounding box equals
+       the abstract's ``SIZE``. Every layer is in the platform's layer table,
+       M1 to M9 and V1 to V8 carry shapes, and every pin of the abstract has
+       a label. No cell is empty except the three macros.
+   * - netlist ``samarkand_dsm.v`` and parasitics
+       ``samarkand_dsm_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - OpenSTA, ``read_verilog``, ``link_design`` and ``read_spef -corner``
+       for each (``scripts/check_netlist.tcl``)
+     - The tool prints no message while reading, and every driver that has
+       a load is annotated.
+   * - constraints ``samarkand_dsm_func.sdc``, ``samarkand_dsm_shift.sdc``
+     - OpenSTA, ``read_sdc`` on the netlist, one session for each mode
+       (``scripts/check_netlist.tcl``)
+     - The tool prints no message while reading. Each mode has the six
+       clocks, and ``scan_mode`` and ``scan_en`` are held at 0 in ``func``
+       and at 1 in ``shift``.
+
+The abstract's supply pins carry the M9 straps, which the grid makes pins,
+and the M8 straps of the chip grid, which ``flow/views.tcl`` adds to the same
+pins so that the chip can connect on either layer. The three SPEF files are
+one extraction, because the kit has a single set of extraction rules. Each
+mode's SDC is written by ``write_sdc`` after its constraints are read on the
+final database with its parasitics, so every budget names its reference pin
+and the file reads without the sign-off command's ``sdc.tcl``. The macros'
+cells in the GDS are empty, because the kit has no layout for them. The
+model lists ``VDD`` and ``VSS`` as inputs without arcs.
+
+Timing model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_model.tcl`` compares the figures that ``write_timing_model``
+writes, counted from an ideal clock edge at the block's clock port with no
+source latency. A setup arc is the data arrival less the capture clock
+latency plus the setup time, and a hold arc the capture clock latency less
+the data arrival plus the hold time, each the worst over the registers that
+the port reaches. A clock-to-output arc is the arrival at the output port. On
+the model side the Liberty view is the block in a top of its own, with
+propagated clocks and the SDC's 10 fF on the outputs. On the flat side the
+final netlist with the corner's SPEF is read under the functional SDC less
+the port driver and the port delays, which the model leaves out too. Flat
+figures are taken with the SDC's derates (5% on cells and nets, 10% on the
+macros) and without them. The model must be within 1 ps of flat timing
+without derates on setup and hold, and within 5 ps on the latest
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports compared
+     - clock
+   * - lanes
+     - ``rx0_data[0]``, ``rx0_valid``, ``rx1_data[45]``, ``rx2_data[17]``,
+       ``rx3_data[31]``, ``rx3_valid``
+     - own ``rxN_clk``
+   * - AHB-Lite inputs
+     - ``hsel``, ``haddr[2]``, ``htrans[1]``, ``hwrite``, ``hwdata[0]``,
+       ``hwdata[31]``
+     - ``hclk``
+   * - AHB-Lite outputs
+     - ``hrdata[0]``, ``hrdata[31]``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+   * - frame strobe
+     - ``frame_strobe``
+     - ``core_clk``
+   * - DAC codes
+     - ``dac_i[0]``, ``dac_i[15]``, ``dac_q[3]``, ``dac_q[12]``
+     - ``core_clk``
+
+On the views of the last full pass's final database the model less flat
+timing with derates comes to the following, in ps. Without derates the
+setup and hold arcs agree to 0.0 ps at every port and corner, and the latest
+clock-to-output lies 0.3 to 4.1 ps below flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - interface
+     - slow
+     - typical
+     - fast
+   * - setup
+     - lanes
+     - -7.3 to -6.2
+     - -5.1 to -4.2
+     - -4.0 to -3.4
+   * - setup
+     - AHB-Lite
+     - -21.2 to -9.8
+     - -15.6 to -7.2
+     - -12.9 to -5.9
+   * - setup
+     - frame strobe
+     - -26.2
+     - -19.8
+     - -16.5
+   * - hold
+     - lanes
+     - -7.4 to -6.3
+     - -5.2 to -4.4
+     - -4.1 to -3.5
+   * - hold
+     - AHB-Lite
+     - -9.3 to -7.9
+     - -7.3 to -6.2
+     - -6.1 to -5.3
+   * - hold
+     - frame strobe
+     - -18.9
+     - -14.4
+     - -12.1
+   * - latest clock-to-output
+     - AHB-Lite
+     - -16.1 to -12.9
+     - -12.8 to -9.7
+     - -11.7 to -7.9
+   * - latest clock-to-output
+     - DAC codes
+     - -20.1 to -18.7
+     - -15.2 to -13.9
+     - -12.6 to -11.3
+   * - earliest clock-to-output
+     - AHB-Lite
+     - +21.7 to +24.9
+     - +16.1 to +18.1
+     - +12.5 to +14.2
+   * - earliest clock-to-output
+     - DAC codes
+     - +30.9 to +31.8
+     - +22.4 to +23.2
+     - +17.6 to +18.4
+
+The model carries no derate, because ``write_timing_model`` sets the SDC's
+derates aside. Against flat timing with them it asks up to 26 ps less setup
+and allows up to 19 ps more hold, and its outputs arrive up to 20 ps early.
+The chip's timing must keep that margin at the block's ports, for example by
+derating the model's arcs as its own cells.
+
+The model has one clock-to-output value for each edge, the latest, and it
+serves hold as well. It lies 5 to 14 ps after flat timing's earliest arrival
+without derates and 12 to 32 ps with them, so a hold check on these outputs
+in the chip (the DAC serializer, the AHB-Lite fabric) reads that much too
+well. The latest clock-to-output comes out up to 4.1 ps early even without
+derates, because the model's load tables scale the output buffer with the
+load but not the wire from the buffer to the pin. ``hresp``, whose buffer
+sits farthest from its pin, shows the largest difference.
+
+With ideal clocks, OpenSTA takes the model's clock tree path
+(``max_clock_tree_path``) off its clock-to-output arcs, and ``dac_i[0]``
+reads 129 ps at slow instead of 374 ps. The model is meant for a chip whose
+clocks are propagated.
+
+No port meets a macro without a register between them, so no arc of the
+model rests on the macros' typical-only views. The script would mark such a
+figure at slow and fast as an estimate.
+
+``write_timing_model`` also counts a ``set_load`` of the SDC twice in its
+output tables, as it counts a ``set_driving_cell`` into every arc, so
+``flow/views.tcl`` writes the model from a copy of ``constraints/func.sdc``
+without either. Written with the load, the latest clock-to-output was 17 to
+20 ps late at slow and 8 to 9 ps late at fast, and the comparison fails on
+it.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``tests/cases/views_faults.sh`` links the views into a copy, plants one fault
+in each kind of view and runs the checks at the slow corner. Every fault must
+be reported and the checks must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - reported as
+   * - the M8 straps taken off ``VDD`` and ``VSS`` in the abstract
+     - ``views: FAIL, supply pin VDD has no M8 straps``
+   * - the GDS cut after its first megabyte
+     - ``gds: FAIL, ... cannot be read``
+   * - 20 ps added to the setup arcs of ``rx0_data[0]`` in the slow model
+     - ``model comparison at slow: FAIL``, on that row
+   * - no typical SPEF
+     - ``netlist, func: FAIL, ... samarkand_dsm_typical.spef cannot be read``
+   * - a shift-mode budget counted from a pin that is not in the netlist
+     - ``netlist, shift: FAIL, ... pin 'u_missing/CLK' not found``
+
+These checks leave out:
+
+- a timing model of the shift mode, which is not written;
+- the abstract in a chip router, its obstruction over the notch included;
+- the GDS against the design rules and the netlist, which sign-off judges.

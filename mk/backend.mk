@@ -11,7 +11,7 @@ BACKEND_ENV      := BACKEND_BUILD=$(BACKEND) NUM_CORES=$(BACKEND_CORES) FINAL_DI
 BACKEND_COMMON   := flow/corners.tcl flow/slvt_guard.tcl constraints/func.sdc
 DESIGN_NAME_BE   := samarkand_dsm
 
-.PHONY: cts route finish views eco backend FORCE gray-bus clock-tree slvt-share utilization backend-checks test-scripts power-sources
+.PHONY: cts route finish views views-check eco backend FORCE gray-bus clock-tree slvt-share utilization backend-checks test-scripts power-sources
 
 # A stage runs again only when the content of its inputs changes: the stamp holds
 # their hashes, the stage before it included, and is rewritten only on a change.
@@ -60,21 +60,33 @@ $(BACKEND_FINAL)/6_final.odb: $(BACKEND_STAMPS)/finish | $(BACKEND)/5_3_eco.odb
 	$(call backend_run,finish,ROUTED_DB=$(BACKEND)/5_3_eco.odb)
 finish: $(BACKEND_FINAL)/6_final.odb
 
-# hand-off views: one openroad session for each Liberty corner
-$(BACKEND_STAMPS)/views: $(BACKEND_STAMPS)/finish flow/views.tcl $(BACKEND_COMMON) FORCE
+# hand-off views: one openroad session for each Liberty corner and for each mode's SDC;
+# the func session writes the abstract last, which is the target. The kit has one set
+# of extraction rules, so every corner's SPEF is the same extraction.
+$(BACKEND_STAMPS)/views: $(BACKEND_STAMPS)/finish flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc FORCE
 	$(backend_stamp)
 $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).lef: $(BACKEND_STAMPS)/views | $(BACKEND_FINAL)/6_final.odb
 	@mkdir -p $(BACKEND_VIEWS)
-	$(call backend_run,views,VIEW_CORNER=slow VIEWS_DIR=$(BACKEND_VIEWS),_slow)
-	$(call backend_run,views,VIEW_CORNER=typical VIEWS_DIR=$(BACKEND_VIEWS),_typical)
-	$(call backend_run,views,VIEW_CORNER=fast VIEWS_DIR=$(BACKEND_VIEWS),_fast)
+	$(call backend_run,views,VIEW=slow VIEWS_DIR=$(BACKEND_VIEWS),_slow)
+	$(call backend_run,views,VIEW=typical VIEWS_DIR=$(BACKEND_VIEWS),_typical)
+	$(call backend_run,views,VIEW=fast VIEWS_DIR=$(BACKEND_VIEWS),_fast)
+	$(call backend_run,views,VIEW=shift VIEWS_DIR=$(BACKEND_VIEWS),_shift)
 	cp $(BACKEND_FINAL)/6_final.gds $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).gds
 	cp $(BACKEND_FINAL)/6_final.v $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).v
-	cp $(BACKEND_FINAL)/$(DESIGN_NAME_BE)_func.sdc $(BACKEND_VIEWS)/$(DESIGN_NAME_BE)_func.sdc
-	cp $(BACKEND_FINAL)/6_final.spef $(BACKEND_VIEWS)/$(DESIGN_NAME_BE)_slow.spef
-	cp $(BACKEND_FINAL)/6_final.spef $(BACKEND_VIEWS)/$(DESIGN_NAME_BE)_fast.spef
-	cp $(BACKEND_FINAL)/$(DESIGN_NAME_BE).lef $@
+	for corner in slow typical fast; do cp $(BACKEND_FINAL)/6_final.spef $(BACKEND_VIEWS)/$(DESIGN_NAME_BE)_$$corner.spef; done
+	$(call backend_run,views,VIEW=func VIEWS_DIR=$(BACKEND_VIEWS),_func)
 views: $(BACKEND_VIEWS)/$(DESIGN_NAME_BE).lef
+
+# each view read back by a tool that consumes it and the timing model against flat
+# timing, on the views of the last 'make views' unless CHECK_VIEWS names others; then
+# the same checks on planted faults, each of which they must report
+CHECK_VIEWS   ?= $(BACKEND_VIEWS)
+VIEWS_REPORTS ?= $(BACKEND_REPORTS)/views
+views-check:
+	@status=0; \
+	VIEWS_DIR=$(CHECK_VIEWS) REPORTS=$(VIEWS_REPORTS) bash scripts/check_views.sh || status=1; \
+	VIEWS_DIR=$(CHECK_VIEWS) REPORTS=$(VIEWS_REPORTS)/faults bash tests/cases/views_faults.sh || status=1; \
+	exit $$status
 
 backend: views
 
@@ -98,7 +110,7 @@ utilization: $(MEASURE_DIR)/6_final.odb
 
 # every script, each run to the end so that one miss hides no other
 backend-checks: $(MEASURE_DIR)/6_final.odb
-	@status=0; for target in gray-bus clock-tree slvt-share utilization; do \
+	@status=0; for target in gray-bus clock-tree slvt-share utilization views-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # each script passes on the final database and fails on its planted bad input
