@@ -103,19 +103,48 @@ restart-report:
 	$(PYTHON) scripts/restart_report.py rtl --rst build/restarts/rtl.rst
 	$(PYTHON) scripts/restart_report.py netlist build/backend/final/6_final.v --rst build/restarts/netlist.rst
 
-test: ci-flow
-	@set -e; for script in model/test_*.py; do echo "== $$script"; $(PYTHON) $$script; done
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_test
-	signoff run $(SIGNOFF) --early $(BUILD)/3_1_global.odb --out build/signoff_early
-	PLACED=$(BUILD)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
-	@if PLACED=$(BUILD)/3_1_global.odb CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+# the parts of make test run side by side: the flow, the model's tests and the sign-off of the
+# sources, then the checks on the placed database. Each prints its output whole when it ends
+# (the flow and the reset check as they run), and the target fails if any part fails.
+TEST_PARTS := test-models test-sources test-early test-floorplan test-floorplan-faults test-reset
+.PHONY: test-flow $(TEST_PARTS)
+
+test:
+	$(MAKE) --no-print-directory -j -k --output-sync=target $(TEST_PARTS)
+
+test-flow $(TEST_PARTS): export TIMEFORMAT = $@: %0R s
+
+# one job at a time, since synthesis hands ORFS two goals that must not run side by side
+test-flow:
+	time $(MAKE) --no-print-directory -j1 ci-flow
+
+test-models:
+	@time { set -e; for script in model/test_*.py; do echo "== $$script"; $(PYTHON) $$script; done; }
+
+# two cores stay free for synthesis and the model's tests
+SOURCE_CORES = $(shell cores=$$(nproc); echo $$(( cores > 3 ? cores - 2 : 1 )))
+
+test-sources:
+	time signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(SOURCE_CORES) --out build/signoff_test
+
+test-early: test-flow
+	time signoff run $(SIGNOFF) --early $(BUILD)/3_1_global.odb --out build/signoff_early
+
+test-floorplan: test-flow
+	time PLACED=$(BUILD)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+test-floorplan-faults: test-flow
+	@time if PLACED=$(BUILD)/3_1_global.odb CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_faults.log 2>&1; then \
 	  echo "check_floorplan passed a floorplan with planted faults"; exit 1; fi
 	@for check in pins macros chains keepouts; do \
 	  grep "^FAIL $$check:" $(BUILD)/check_faults.log || { echo "check_floorplan missed the planted $$check fault"; exit 1; }; done
 	@grep "^FAIL chains:.*ends on a first stage [1-9]" $(BUILD)/check_faults.log || { echo "check_floorplan missed the chain that ends on a first stage"; exit 1; }
 	@echo "check_floorplan failed on each planted fault, as it must"
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-bad
+
+# the reset checks share their cell models, so they run one after the other
+test-reset: test-flow
+	time $(MAKE) --no-print-directory -j1 reset-xcheck reset-xcheck-bad
 
 clean:
 	rm -rf $(BUILD)
