@@ -735,7 +735,8 @@ clock-to-output.
      - ``dac_i[0]``, ``dac_i[15]``, ``dac_q[3]``, ``dac_q[12]``
      - ``core_clk``
 
-On the views of the last full pass's final database the model less flat
+On views written by the present scripts from the final database of the
+second full pass (commit 63537c9, 35 taps) the model less flat
 timing with derates comes to the following, in ps. Without derates the
 setup and hold arcs agree to 0.0 ps at every port and corner, and the latest
 clock-to-output lies 0.3 to 4.1 ps below flat timing.
