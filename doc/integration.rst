@@ -614,33 +614,44 @@ Hand-off views
        kit has no layout for them.
    * - abstract
      - ``samarkand_dsm.lef``
-     - bounding box, pins, obstruction on every layer over the whole box
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - bounding box, pins, the M8 and M9 supply straps as ``VDD`` and ``VSS``
+       ports, obstruction on every layer over the whole box
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M8 straps
+       added by ``flow/views.tcl``
    * - timing model
      - ``samarkand_dsm_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C)
      - ``write_timing_model``, one corner a session, from the functional
-       constraints without the port driver and with no source latency
+       constraints without the port driver and load and with no source
+       latency
    * - netlist
      - ``samarkand_dsm.v``
      - the final netlist with its scan chains, without fill and taps
      - ``write_verilog``
    * - parasitics
-     - ``samarkand_dsm_slow.spef``, ``_fast.spef``
-     - every corner: two copies of one extraction, since the kit has one set
-       of rules
+     - ``samarkand_dsm_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - every corner: three copies of one extraction, since the kit has one
+       set of rules
      - ``write_spef``
    * - constraints
-     - ``samarkand_dsm_func.sdc``
-     - functional mode, with the tree's reference pins of this netlist
-     - ``write_sdc`` after the final timing
+     - ``samarkand_dsm_func.sdc``, ``samarkand_dsm_shift.sdc``
+     - each mode, with the tree's reference pins of this netlist
+     - ``write_sdc`` in a session of its own that has read the SPEF
 
-The views cover the functional mode only. For shift mode the chip reads
-``constraints/shift.sdc`` on the netlist and parasitics. It sources
-``constraints/func.sdc``, which in turn sources the sign-off command's
-``sdc.tcl`` for the mean clock arrival, and it needs ``clock_tree_built`` set
-to 1 so that the budgets follow the tree.
+``make views-check`` reads every view back with a tool that consumes it and
+compares the timing model with flat timing of the block on ports of every
+interface (verification plan, section "Hand-off views"). Without derates the
+model equals flat timing on setup and hold and lies up to 4.1 ps below it on
+the latest clock-to-output. The model carries no on-chip variation and no
+minimum clock-to-output, so the chip must allow for both at the block's
+ports: against flat timing with the specification's derates the model reads
+up to 26 ps optimistic on setup and 19 ps on hold at SS, and its single
+clock-to-output, which serves hold as well, is up to 32 ps later than the
+earliest arrival at the DAC code pins. The model holds the tree's insertion
+delay in its arcs, so the chip must time it with propagated clocks. Shift
+mode has no model: the chip times it on the netlist and parasitics with the
+shift constraints.
 
 The kit's three macro types (``fakeregfile_32x46``, ``fakeram7_256x32``,
 ``fakeram7_128x64``) have a typical Liberty view only, which serves every
@@ -664,8 +675,8 @@ Not checked
 - The static drop with the chip's bump array, package and second instance.
   Only the block's own pattern is judged, and only for static drop. Current
   density and dynamic drop are not judged.
-- The Liberty model against the layout, and flat timing of the chip with the
-  block. Sign-off judges neither, and shift mode has no model.
+- Flat timing of the chip with the block. The Liberty model is compared
+  with the block's own flat timing only, and shift mode has no model.
 - The macros' layout, timing at slow and fast corners and power, for which
   the kit has no data beyond the typical view and the abstract.
 - Antennas, because the kit's technology LEF has no antenna rules.
