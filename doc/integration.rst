@@ -641,7 +641,8 @@ Hand-off views
 
 ``make views-check`` reads every view back with a tool that consumes it and
 compares the timing model with flat timing of the block on ports of every
-interface (verification plan, section "Hand-off views"). Without derates the
+interface (verification plan, section "Hand-off views"). On the second full
+pass's database (commit 63537c9), without derates the
 model equals flat timing on setup and hold and lies up to 4.1 ps below it on
 the latest clock-to-output. The model carries no on-chip variation and no
 minimum clock-to-output, so the chip must allow for both at the block's
