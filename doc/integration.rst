@@ -32,10 +32,10 @@ to sites (0.054 um), and the notch is a third of each, rounded the same way
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 which obstructs every layer over the whole bounding box, from the device
-layers to M9 and ``Pad``, the notch included. The layout leaves the notch
-empty, but the abstract does not show it. A chip that places the serializer
-in the notch, or routes to the DAC code and core clock pins from the notch
-side, must cut the obstruction back to the L first.
+layers to M9 and ``Pad``. ``flow/views.tcl`` then cuts each of those
+obstructions back to the two boxes of the L, so the notch is free in the
+abstract as in the layout, and the DAC code and core clock pins on the
+notch's edges can be reached from the notch.
 
 Orientation
 -----------
@@ -615,7 +615,7 @@ Hand-off views
    * - abstract
      - ``samarkand_dsm.lef``
      - bounding box, pins, the M8 and M9 supply straps as ``VDD`` and ``VSS``
-       ports, obstruction on every layer over the whole box
+       ports, obstruction on every layer over the L
      - ``write_abstract_lef -bloat_occupied_layers``, with the M8 straps
        added by ``flow/views.tcl``
    * - timing model
@@ -670,8 +670,7 @@ Not checked
 -----------
 
 - Placement in the chip. No orientation other than ``R0`` was laid out, and
-  the abstract's obstruction over the notch was not cut back or tried with a
-  router that reaches the notch pins. The ``Pad`` obstruction over the whole
+  the abstract was not tried with a router that reaches the notch pins. The ``Pad`` obstruction over the whole
   box was not checked against bumps placed over the block.
 - The static drop with the chip's bump array, package and second instance.
   Only the block's own pattern is judged, and only for static drop. Current

@@ -45,7 +45,40 @@ if {$view eq "func"} {
     puts "views: $net pin with $straps M8 straps"
   }
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "views: $views/$design.lef"
+
+  # the notch stays free in the abstract: every obstruction over the whole box
+  # becomes the two boxes of the L
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set x [expr {double([[$points get $index] getX]) / $dbu}]
+    set y [expr {double([[$points get $index] getY]) / $dbu}]
+    if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+      set inner_x $x
+      set inner_y $y
+    }
+  }
+  set file [open $views/$design.lef]
+  set text [read $file]
+  close $file
+  set whole {}
+  foreach {line x y} [regexp -all -inline -line {^\s*RECT\s+0 0 ([0-9.]+) ([0-9.]+) ;$} $text] {
+    if {abs($x - $width) < 1e-6 && abs($y - $height) < 1e-6} {
+      lappend whole $line [format "     RECT  0 0 %.3f %.3f ;\n     RECT  0 %.3f %.3f %.3f ;" \
+        $inner_x $inner_y $inner_y $width $height]
+    }
+  }
+  if {![llength $whole]} {
+    error "the abstract has no obstruction over the whole box to cut back to the L"
+  }
+  set text [string map $whole $text]
+  set file [open $views/$design.lef w]
+  puts -nonewline $file $text
+  close $file
+  puts [format "views: %s, %d obstructions cut back to the L (inner corner %.3f %.3f)" \
+    $views/$design.lef [expr {[llength $whole] / 2}] $inner_x $inner_y]
 }
 
 if {$view in {slow typical fast}} {
