@@ -670,8 +670,9 @@ Not checked
 -----------
 
 - Placement in the chip. No orientation other than ``R0`` was laid out, and
-  the abstract was not tried with a router that reaches the notch pins. The ``Pad`` obstruction over the whole
-  box was not checked against bumps placed over the block.
+  the abstract was not tried with a router that reaches the notch pins. The
+  ``Pad`` obstruction over the L was not checked against bumps placed over
+  the block.
 - The static drop with the chip's bump array, package and second instance.
   Only the block's own pattern is judged, and only for static drop. Current
   density and dynamic drop are not judged.
