@@ -92,7 +92,7 @@ backend: views
 
 # measurement scripts, on the final database unless MEASURE_DIR names another
 MEASURE_DIR ?= $(BACKEND_FINAL)
-MEASURE_ENV := NUM_CORES=$(BACKEND_CORES) DESIGN_DB=$(MEASURE_DIR)/6_final.odb SPEF=$(MEASURE_DIR)/6_final.spef
+MEASURE_ENV := NUM_CORES=$(BACKEND_CORES) DESIGN_DB=$(MEASURE_DIR)/6_final.odb SPEF=$(MEASURE_DIR)/6_final.spef GRAY_RST=$(BACKEND_REPORTS)/gray_bus_table.rst
 
 define backend_measure
 	@mkdir -p $(BACKEND_REPORTS)
