@@ -102,6 +102,15 @@ foreach name [lsort -unique $touched] {
 }
 puts "eco: $changed new, moved or changed cells, $rerouted nets routed again"
 
+# with nothing to repair the routed database stands as it is, since a detailed
+# route after an incremental global route routes every net again from its guides
+if {$changed == 0} {
+  global_route -end_incremental
+  report_slack "eco end, nothing changed"
+  write_db $build/5_3_eco.odb
+  exit
+}
+
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 write_db $eco/5_3_eco_unrouted.odb
 
