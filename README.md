@@ -73,7 +73,7 @@ its core 27,881 um2.
 
 | folder | content |
 | --- | --- |
-| `doc/` | `plan.rst` (the specification, with `plan/*.rst`), `interface.rst` (ports and registers), `design_review.rst`, `verification.rst` |
+| `doc/` | `plan.rst` (the specification, with `plan/*.rst`), `interface.rst` (ports and registers), `integration.rst` (notes for the chip team), `design_review.rst`, `verification.rst` |
 | `rtl/` | SystemVerilog, one module per file; `samarkand_dsm.sv` is the top |
 | `model/` | reference model (Python, numpy only), case generator, Murphi models |
 | `tb/` | top-level testbench, unit benches (`tb/unit/`), behavioural macro models (`tb/macros/`) |
@@ -97,9 +97,11 @@ that the tests call.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command, as CI runs it: the model's own tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its planted-fault run, and the four-state reset check with its bad input |
+| `make test` | the test command, as CI runs it: the model's own tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its planted-fault run, and the four-state reset check with its bad input; independent parts run side by side and every part runs to its end |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage; each stage is redone only when its inputs' content changes |
-| `make cts`, `make route`, `make finish`, `make views` | clock tree, routing, fill with GDS and parasitics, and the hand-off views (one Liberty corner a session) |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree, routing, the ECO on the extracted routed database, fill with GDS and parasitics, and the hand-off views (one Liberty corner a session, both modes' SDC) |
+| `make views-check` | reads every view back with a tool that consumes it, compares the timing model with flat timing, and must report five planted faults |
+| `make restart-report` | the latency of each of the twenty link restarts, on the RTL and on the final netlist |
 | `make signoff` | the whole block from a clean checkout to GDS, the feed-point check, `signoff run signoff/samarkand_dsm.toml`, and the project's own scripts (Gray buses, clock tree, SLVT share, utilization, scan shift, reset check), each with its bad input |
 | `make backend-checks` | the project's own measurements on the final database |
 | `make power-sources` | checks that the configuration's feed points are those that `scripts/bump_sources.tcl` derives from the grid |
