@@ -5,8 +5,6 @@ file mkdir $eco
 
 # the routed database with its extracted parasitics, as sign-off reads them
 read_db $build/5_2_route.odb
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $eco/5_2_route.spef
 foreach corner $corners {
   read_spef -corner $corner $eco/5_2_route.spef
 }

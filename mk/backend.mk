@@ -47,9 +47,11 @@ route: $(BACKEND)/5_2_route.odb
 
 # ECO on the routed database with extracted parasitics: slew, setup and hold
 # repaired by sizing and buffering, touched nets routed again; no macro moves
-$(BACKEND_STAMPS)/eco: $(BACKEND_STAMPS)/route flow/eco.tcl $(BACKEND_COMMON) FORCE
+$(BACKEND_STAMPS)/eco: $(BACKEND_STAMPS)/route flow/extract.tcl flow/eco.tcl $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
 $(BACKEND)/5_3_eco.odb: $(BACKEND_STAMPS)/eco | $(BACKEND)/5_2_route.odb
+	@mkdir -p $(BACKEND_ECO)
+	$(call backend_run,extract,ROUTED_DB=$(BACKEND)/5_2_route.odb SPEF_OUT=$(BACKEND_ECO)/5_2_route.spef)
 	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO))
 eco: $(BACKEND)/5_3_eco.odb
 
