@@ -4,9 +4,9 @@ set eco $::env(ECO_DIR)
 file mkdir $eco
 
 # the routed database with its extracted parasitics, as sign-off reads them
-read_db $build/5_2_route.odb
+read_db $::env(ECO_FROM)
 foreach corner $corners {
-  read_spef -corner $corner $eco/5_2_route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -105,7 +105,7 @@ puts "eco: $changed new, moved or changed cells, $rerouted nets routed again"
 if {$changed == 0} {
   global_route -end_incremental
   report_slack "eco end, nothing changed"
-  write_db $build/5_3_eco.odb
+  write_db $::env(ECO_TO)
   exit
 }
 
@@ -142,4 +142,4 @@ estimate_parasitics -global_routing
 report_slack "eco end, global-route estimate"
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $build/5_3_eco.odb
+write_db $::env(ECO_TO)

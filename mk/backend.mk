@@ -46,13 +46,19 @@ $(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route | $(BACKEND)/4_cts.odb
 route: $(BACKEND)/5_2_route.odb
 
 # ECO on the routed database with extracted parasitics: slew, setup and hold
-# repaired by sizing and buffering, touched nets routed again; no macro moves
+# repaired by sizing and buffering, touched nets routed again; no macro moves.
+# The second round starts from the first's extracted result, since rerouting the
+# touched nets moves the slack again
 $(BACKEND_STAMPS)/eco: $(BACKEND_STAMPS)/route flow/extract.tcl flow/eco.tcl $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
 $(BACKEND)/5_3_eco.odb: $(BACKEND_STAMPS)/eco | $(BACKEND)/5_2_route.odb
 	@mkdir -p $(BACKEND_ECO)
-	$(call backend_run,extract,ROUTED_DB=$(BACKEND)/5_2_route.odb SPEF_OUT=$(BACKEND_ECO)/5_2_route.spef)
-	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO))
+	$(call backend_run,extract,ROUTED_DB=$(BACKEND)/5_2_route.odb SPEF_OUT=$(BACKEND_ECO)/round_1.spef,_1)
+	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO)/round_1 ECO_FROM=$(BACKEND)/5_2_route.odb \
+	  ECO_SPEF=$(BACKEND_ECO)/round_1.spef ECO_TO=$(BACKEND_ECO)/round_1.odb,_1)
+	$(call backend_run,extract,ROUTED_DB=$(BACKEND_ECO)/round_1.odb SPEF_OUT=$(BACKEND_ECO)/round_2.spef,_2)
+	$(call backend_run,eco,ECO_DIR=$(BACKEND_ECO)/round_2 ECO_FROM=$(BACKEND_ECO)/round_1.odb \
+	  ECO_SPEF=$(BACKEND_ECO)/round_2.spef ECO_TO=$@,_2)
 eco: $(BACKEND)/5_3_eco.odb
 
 # fill, final database, netlist, GDS, parasitics
