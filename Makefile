@@ -154,12 +154,14 @@ FORCE:
 include mk/backend.mk
 include mk/dft.mk
 
-# the whole block from a clean checkout to GDS, then sign-off and the project's own scripts
+# the whole block from a clean checkout to GDS, then sign-off and the project's own scripts;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff picture
 signoff: place
 	$(MAKE) --no-print-directory backend power-sources
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory backend-checks test-scripts || status=1; \
 	$(MAKE) --no-print-directory dft-checks SCAN_DB=$(BACKEND_FINAL)/6_final.odb || status=1; \
 	exit $$status
