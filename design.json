@@ -135,7 +135,7 @@
   },
   "goal": {
     "figure": "die_area_um2",
-    "claimed": 32249
+    "claimed": 30815
   },
   "lineage": {
     "kind": "own",
