@@ -595,6 +595,21 @@ sequence through every chain of the final database without delays (document
 "Scan shift and reset checks", section Scan shift). Sign-off times shift mode
 at the slow and fast corners. Capture is not simulated.
 
+Gray pointer buses
+------------------
+
+Each lane crosses into the core on a Gray write pointer and back on a Gray
+read pointer, each with its valid bit, seven bits a bus. The specification
+bounds every such bus at 700 ps from launch to capture and 150 ps of spread
+across its bits. The table below gives each bus's worst bit and its spread at
+the slow and the fast corner on the closure run's final database (commit
+c145ff7, run record "Closure run"), with extracted parasitics and propagated
+clocks. ``scripts/gray_bus_table.tcl`` writes it with ``make gray-bus`` (the
+per-bit rows are in its text report), and the chip must keep the buses
+within these bounds wherever it places the block.
+
+.. include:: gray_bus_table.rst
+
 Hand-off views
 --------------
 

@@ -142,3 +142,13 @@ column.
      - not run
      - not measured
      - ``modulator-region.rst``
+   * - closure run (commit c145ff7): 23 taps, names kept, two ECO rounds
+     - routed, filled, extracted; SIGNOFF OPEN (setup, drop)
+     - 74,764 synthesized, 80,246 placed
+     - -10.8
+     - -0.047
+     - +21.3 SS, +5.5 FF
+     - 0
+     - 0
+     - 14,841
+     - ``closure-run.rst``

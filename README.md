@@ -8,27 +8,37 @@ oscillator, and noise-shapes the result into four 4-bit I and Q DAC codes per
 1.125 GHz core cycle. It is one flat level, `samarkand_dsm`, with 14 SRAM
 macros and an L-shaped outline.
 
-![routed layout](runs/img/layout.png)
+![final layout by unit](runs/img/layout.png)
 
-The picture is the final database of the second pass in
-`runs/first-full-pass.rst` (`make picture`), with fill: the four elastic
-buffers on the north edge, the two coefficient macros on the west edge, the
-eight sine tables in mirrored pairs along the south edge of the lower arm, and
-the notch in the southeast. `runs/img/placed.png` shows the cells of the
-placement before the tree.
+The picture is the final database of the closure run (`runs/closure-run.rst`,
+`make picture`), without fill, with the cells coloured by unit and the macros
+named: the four elastic buffers on the north edge, the two coefficient macros
+on the west edge, the eight sine tables in mirrored pairs along the south edge
+of the lower arm, and the DAC code pins on the notch's west edge.
 
 ## Status
 
-The block is not signed off. Its RTL is frozen (below). `make signoff`
-builds it from a clean checkout through the clock tree, routing, fill, GDS and
-the hand-off views, then runs the whole sign-off in both modes and the
-project's own scripts. On the second full pass (`runs/first-full-pass.rst`)
-sign-off failed five checks: setup in the modulator's loop (-36.4 ps at SS),
-slew on 26 pins, one crossing whose first stage ends a scan chain, static
-drop (VDD 3.18%, VSS 7.92%), and the `rtl` check, which could not pair the
-registers that synthesis renames. Every known miss is listed in
-`signoff/pending` with its figure and cause, and with them the whole run ends
-SIGNOFF OPEN.
+The block is not signed off. `make signoff` builds it from a clean checkout
+through synthesis, placement, the clock tree, routing, two ECO rounds on the
+extracted routed database, fill, GDS and the hand-off views, then runs the
+whole sign-off in both modes and the project's own scripts. The closure run
+(commit c145ff7, `runs/closure-run.rst`) was resumed at each stage that
+changed rather than started from a clean checkout. Its sign-off ends SIGNOFF
+OPEN: 26 checks pass, among them `rtl`, `crossings` and `electrical`, which
+failed on the second full pass, and two stay open:
+
+- setup at SS on `core_clk`: -10.8 ps on 15 endpoints of the modulator's loop
+  (TNS 0.047 ns), after two ECO rounds from -25.2 ps; the loop meets timing
+  after placement and loses it on routed wires, since the modulator sits in
+  the upper arm between the mixers and the coefficient store;
+- static drop at SS: 4.63% on VDD and 4.01% on VSS against 3%, at a core
+  tree buffer in a channel between the sine tables.
+
+The block is also above the specification's size (74,764 synthesized cells
+against about 50,000 instances), and the modulator's loop has two in-band zeros and
+the notch where the specification asks for a fourth-order loop. Every open
+item is a row of `signoff/pending` with its best figure and cause. The
+project's own scripts pass on the final database.
 
 Targets against measured results. Figures come from the runs named (records
 in `runs/`, with their commits); a figure that rests on the typical-only
@@ -36,38 +46,56 @@ macro views is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup -36.4 ps at SS in func (286 endpoints, all in the modulator loop, TNS -3.28 ns); every other slack item passes, hold +17.0 ps SS, +7.1 ps FF in the flow's report; open | `first-full-pass`, second pass, commit 63537c9 |
+| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup -10.8 ps at SS in func (15 endpoints, all in the modulator loop, TNS 0.047 ns); every other slack item passes, hold +21.3 ps SS, +5.5 ps FF; open | `closure-run`, commit c145ff7 |
 | lane and fabric clocks | 0 ps or better | met in both modes at every corner | same |
-| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts | bench; sign-off bench and gatesim |
+| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts; the final netlist passes the same cases | sign-off bench and gatesim, `closure-run`; `scripts/restart_report.py` on the RTL |
 | throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload` |
-| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 210.7 to 267.9 ps, skew 57.2 ps at SS (extracted); lanes at most 74.2 ps, skew at most 12.9 ps | `scripts/clock_tree_report.tcl`, second pass |
-| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 182.4 ps and 70.8 ps, every bus both ways | `scripts/gray_bus_table.tcl`, second pass |
-| static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 3.18%, VSS 7.92%; open | sign-off `ir`, second pass |
-| SLVT share | at most 32% of cells | 26.4% of 86,267 cells | `scripts/slvt_share.tcl`, second pass |
-| utilization | 53% of the L to start | 53.0% sized; 56.0% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl` |
-| die area | 53% of the L with the frozen netlist | 32,249 um2 bounding box (L 28,659.6 um2) | sign-off `die_area_um2` |
-| size | about 50,000 instances | 74,485 synthesized cells by the flow's count at 23 taps, the smallest accepted count (79,508 at 35 taps); open | `make synth`, synthesis of the 23-tap RTL |
-| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | two in-band zeros and the notch; in-band noise -27.9 to -35.5 dB, notch -16.2 to -22.1 dB on 16 bands; open | `modulator-alone`, `model/modulator.py` |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage` (CI) |
-| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants` (CI) |
-| netlist simulation and equivalence | the bench passes on both netlists; netlists equal | gatesim 20 of 20, equiv 6 of 6 | sign-off, second pass |
-| scan shift through every chain | every chain shifts a pattern | 16 chains traced on the final database | `scripts/scan_shift.sh` |
+| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 204.0 to 263.6 ps, skew 59.6 ps at SS (extracted); lanes at most 78.8 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `closure-run` |
+| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 187.6 ps and 78.3 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `closure-run` |
+| static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 4.63%, VSS 4.01%; open | sign-off `ir`, `closure-run` |
+| SLVT share | at most 32% of cells | 26.1% of 80,246 cells | `scripts/slvt_share.tcl`, `closure-run` |
+| utilization | 53% of the L to start | 53.0% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `closure-run` |
+| die area | within the goal of 32,249 um2 | 30,815 um2 bounding box (200.934 x 153.360 um less a 66.960 x 51.030 um notch) | sign-off `die_area_um2`, `closure-run` |
+| size | about 50,000 instances | 74,764 synthesized cells at 23 taps, the smallest accepted count; open | sign-off `size`, `closure-run` |
+| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | two in-band zeros and the notch; in-band noise -27.9 to -35.5 dB, notch -16.2 to -22.1 dB on 16 bands; three further loops run, none fits the band set; open | `modulator-alone`, `model/loop_trials.py` |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants` |
+| netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (180 of 24,027 compare points rest on random cycles) | sign-off, `closure-run` |
+| scan shift through every chain | every chain shifts a pattern | 16 chains, 1,497 shift cycles at 10 ns | `scripts/scan_shift.sh`, `closure-run` |
 | no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh` |
-| DRC, LVS, routing | no violation | drc, lvs, routing pass (0 router markers); slew over 320 ps on 26 pins and one crossing open | sign-off, second pass |
+| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `closure-run` |
 
 ## RTL freeze
 
-The RTL is frozen from the commit that states this section. A later change to
-`rtl/` needs a reason from a report, a review or a failing test, named in its
-commit message and its run record.
+The RTL is frozen at commit 0de6e80, which set the first interpolator to 23
+taps; the synthesis settings that keep register names are those of commit
+f75cd08. A later change to `rtl/` needs a reason from a report, a review or a
+failing test, named in its commit message and its run record.
 
-With the frozen netlist (79,508 synthesized cells by the flow's count,
-79,494 by sign-off's: 10,244 um2 of standard cells, 586 um2 of scan growth on
-8,028 flip-flops and 3,940 um2 of macros), the floorplan stage sizes the L at
-53% utilization to a die of 205.578 x 156.870 um less a notch of 68.526 x
-52.380 um. Sign-off's `die_area_um2` is the die's bounding box, 32,249 um2,
-and that is the design's claimed figure; the L itself covers 28,659.6 um2 and
-its core 27,881 um2.
+With this RTL (74,778 synthesized cells by the flow's count, 74,764 by
+sign-off's: 9,622 um2 of standard cells, 559 um2 of scan growth and 3,940 um2
+of macros), the floorplan stage sizes the L at 53% utilization to a die of
+200.934 x 153.360 um less a notch of 66.960 x 51.030 um. Sign-off's
+`die_area_um2` is the die's bounding box, 30,815 um2, which is the design's
+claimed figure, within the specification's goal of 32,249 um2.
+
+## What changed since the first full pass
+
+- The first interpolator is at 23 taps, and the plan's planned size is the
+  measured count of each unit.
+- Synthesis keeps every RTL register as its own flip-flops under its own name
+  (no state-machine recoding, no merging of equal flops), which made `rtl`
+  pass; with the tap count, the modulator's loop after placement went from
+  -32.1 to +4.2 ps.
+- The scan stitcher finds a crossing's first stage by structure.
+- The route stage repairs slew after its hold buffers, and two ECO rounds
+  repair slew, setup and hold on the extracted routed database.
+- Bumps treat both rails alike, and the sine tables have M7 straps of their
+  own.
+- The interface document states what a core reset alone does, and the
+  configuration unit bench checks it.
+- Hand-off views of both modes, read back and compared with flat timing;
+  integration notes for the chip team; the link restarts per restart.
 
 ## Repository
 
