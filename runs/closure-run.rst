@@ -145,8 +145,8 @@ the netlist and FAIL on its bad input.
 Open items
 ----------
 
-The loop's worst paths run from one slot's digit register through the
-near-term sums of another slot into its held digits. The modulator is placed
+The worst path runs from slot 3's digit register
+(``g_slot[3].u_slot/digits_open``) into slot 0's held digits. The modulator is placed
 in the upper arm between the mixers and the coefficient store (record
 "Modulator region trials"), the loop met timing after placement (+4.2 ps), and
 the routed wires cost it 25 ps, which two ECO rounds brought back to -10.8 ps
@@ -157,11 +157,11 @@ the channel between sine tables 2 and 3 (slot 1's pair), where the tree's
 buffers and the tables' output registers sit close together. On the 23-tap
 die the 40 um bump array puts 14 VDD and 16 VSS bumps on the L, 5 and 2 fewer
 than on the 35-tap die on which the bump change was estimated (2.61% and
-2.97% there); the nearest VDD bump lies about 20 um from the worst point. How
-much of the drop the straps in the channel carry was not measured.
+2.97% there); the nearest VDD bump lies about 20 um from the worst point. The
+trials below split the drop by layer.
 
-Not run: a third ECO round, a grid with straps of its own in the tables'
-channels, DRC of every window (sign-off samples them). The views' comparison
+Not run: a third ECO round, a routed run of any of the grids below, DRC of
+every window (sign-off samples them). The views' comparison
 and the scan shift ran on this database; the restart table on the final
 netlist is in the verification plan.
 
