@@ -413,10 +413,14 @@ is one connected piece.
 The macros' supply pins are M4 bars across their whole width. A macro grid,
 applied to every instance of the three macro types wherever it is placed,
 draws M5 straps over each macro and its halo, connected to the bars and to the
-core's M6, and M7 straps that carry the macro's current to each M8 strap they
-cross. The core's M5 and M7 straps stop at the halo. Its M6 straps run on
-across the macros, because the cells in the channels between the sine tables
-take their supply from them.
+core's M6. Over the sine tables, which draw most of the macro current, it also
+draws M7 straps that carry the current to each M8 strap they cross, and the
+core's M5 and M7 straps stop at their halos. The coefficient macros and the
+elastic buffers keep the core's M7: the two coefficient macros stand 2.16 um
+apart, and with M7 grids of their own pdngen could not repair the channel
+between them (PDN-0179). The core's M6 straps run on across every macro,
+because the cells in the channels between the sine tables take their supply
+from them.
 
 The chip's bumps stand in rows 20 um apart, centred over the height on which a
 16 um pad lands wholly on an M9 strap, and every row holds bumps of both
@@ -429,10 +433,12 @@ have bumps in the row nearest the south edge and on the straps nearest the
 west edge, and each has one within 20 um of the notch's inner corner. A pad
 joins its strap over its whole width, so the static drop is judged at SS with
 each bump fed at three points along its strap, 7 um apart, which
-``scripts/bump_sources.tcl`` derives from the grid. On the present outline 19
-VDD and 18 VSS bumps land, six of each rail on the lower arm. The five rows
-that cross the full width alternate between three and two bumps of each rail,
-which leaves one rail a bump ahead.
+``scripts/bump_sources.tcl`` derives from the grid. On the 35-tap outline 19
+VDD and 18 VSS bumps landed; on the 23-tap outline of the closure run 14 VDD
+and 16 VSS bumps land. Rows that cross the full width alternate between three
+and two bumps of each rail, which leaves one rail a bump ahead. The run record
+"Closure run" gives the drop and how it splits between the chip grid and the
+block's own straps.
 
 Clock tree plan
 ~~~~~~~~~~~~~~~
