@@ -393,7 +393,7 @@ Power grid
      - default
    * - M7
      - straps
-     - 0.544 um, 10.8 um (2.7 um over macros)
+     - 0.544 um, 10.8 um (2.7 um over the sine tables)
      - cut pitch 0.078 um
    * - M8
      - chip grid
