@@ -6,7 +6,7 @@ corner on ``core_clk`` (SS, 0.63 V, 5% derate, 27 ps uncertainty) with
 placement parasitics; hold is the worst hold slack where the run reports it.
 Overflow and DRC count are those of global routing and of the detailed
 router's markers. ``runs/signoff.csv`` holds the main figures of the last
-whole sign-off run, written by ``signoff run --record`` (second full pass). Area is the cell area with macros. Each record is named in the last
+whole sign-off run, written by ``signoff run --record`` (closure run). Area is the cell area with macros. Each record is named in the last
 column.
 
 .. list-table::
