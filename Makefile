@@ -158,13 +158,24 @@ include mk/dft.mk
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 .PHONY: signoff picture
+# Every part after the layout runs to its end, whatever the one before it gave, and
+# the target fails if any part failed; a layout that was not built stops it
+SIGNOFF_PARTS := power-sources sign-off backend-checks test-scripts dft-checks
+SIGNOFF_PART_ARGS := SCAN_DB=$(BACKEND_FINAL)/6_final.odb
+.PHONY: sign-off
 signoff: place
-	$(MAKE) --no-print-directory backend power-sources
-	@status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory backend-checks test-scripts || status=1; \
-	$(MAKE) --no-print-directory dft-checks SCAN_DB=$(BACKEND_FINAL)/6_final.odb || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory backend
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== make signoff: $$part"; \
+	  $(MAKE) --no-print-directory $$part $(SIGNOFF_PART_ARGS) || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+sign-off:
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS)
+
 
 # the layout picture of the README, from the final database
 # the database is no prerequisite, so a missing one fails here instead of starting a layout run

@@ -271,17 +271,20 @@ write_db $::env(ECO_TO)
 
 # the round is judged on its own extraction, as the next round and sign-off read
 # it; extraction reorders the wires, so it comes after the database is written.
-# A round that ends with more router markers than it started with, with worse
-# setup than it started with, or with a hold miss that it did not start with, is
-# not kept: its start stands as its result, and the rounds after it keep that too
+# A round that ends with more router markers than it started with, with setup
+# more than 0.1 ps worse than it started with, or with a hold miss that it did
+# not start with, is not kept: its start stands as its result, and the rounds
+# after it keep that too. The 0.1 ps is the precision of the slack reports, since
+# rerouted wires move the worst setup path by a few hundredths of a picosecond
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $eco/end.spef
 read_extracted $eco/end.spef
 report_slack "eco end, extracted"
 set end_setup [worst slow max]
 set end_hold [expr {min([worst slow min], [worst fast min])}]
-set kept [expr {$markers <= $start_markers && $end_setup >= $start_setup && $end_hold >= min(0.0, $start_hold)}]
-puts [format "eco: round from setup %.1f ps, hold %.1f ps, %d markers to setup %.1f ps, hold %.1f ps, %d markers: %s" \
+set setup_tolerance 0.1
+set kept [expr {$markers <= $start_markers && $end_setup >= $start_setup - $setup_tolerance && $end_hold >= min(0.0, $start_hold)}]
+puts [format "eco: round from setup %.3f ps, hold %.1f ps, %d markers to setup %.3f ps, hold %.1f ps, %d markers: %s" \
   $start_setup $start_hold $start_markers $end_setup $end_hold $markers [expr {$kept ? "kept" : "not kept, its start stands"}]]
 if {$kept} {
   write_markers $markers
