@@ -118,8 +118,10 @@ test-flow $(TEST_PARTS): export TIMEFORMAT = $@: %0R s
 test-flow:
 	time $(MAKE) --no-print-directory -j1 ci-flow
 
+# numpy's thread pool would take every core beside the other parts of make test
 test-models:
-	@time { set -e; for script in model/test_*.py; do echo "== $$script"; $(PYTHON) $$script; done; }
+	@time { set -e; for script in model/test_*.py; do echo "== $$script"; \
+	  OPENBLAS_NUM_THREADS=4 OMP_NUM_THREADS=4 $(PYTHON) $$script; done; }
 
 # two cores stay free for synthesis and the model's tests
 SOURCE_CORES = $(shell cores=$$(nproc); echo $$(( cores > 3 ? cores - 2 : 1 )))

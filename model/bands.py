@@ -7,7 +7,7 @@ from modulator import design_loop, encode_fields
 
 @functools.lru_cache(maxsize=None)
 def band_set(carrier, notch=None):
-    """Eight 64-bit words for a carrier and an optional notch, both in cycles per output sample."""
+    """Twenty 64-bit words for a carrier and an optional notch, both in cycles per output sample."""
     if not -0.5 <= carrier < 0.5:
         raise ValueError("carrier outside -0.5 to 0.5")
     frequency_word = round(carrier * 2 ** 32) % 2 ** 32
@@ -33,3 +33,7 @@ BANDS = [
     (-0.2500, -0.0900),
     (-0.3600, 0.4400),
 ]
+
+# in-band noise of release 1.1's loop on each band (dB), which the loop of every band must beat
+RELEASE_1_1_IN_BAND_DB = (-27.9, -34.0, -34.1, -34.3, -28.0, -35.5, -34.4, -34.1,
+                          -34.2, -27.9, -34.6, -34.2, -34.9, -34.2, -34.1, -34.8)

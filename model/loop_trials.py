@@ -1,4 +1,4 @@
-"""Trial loops for a higher-order noise transfer, run on the shipped bands against the delivered loop."""
+"""Trial loops for a higher-order noise transfer, run on the catalogue bands next to release 1.1's loop."""
 
 import math
 import sys
@@ -11,7 +11,7 @@ from bands import BANDS, band_set
 
 SLOTS = m.SLOTS
 TAP_SCALE = 1 << m.TAP_FRACTION_BITS
-PRESENT_FAR = list(m.FAR_PAIRS)
+RELEASE_FAR = [(slot, slot) for slot in range(SLOTS)] + [(slot, slot - 1) for slot in range(1, SLOTS)]
 EVERY_PAIR = [(slot, source) for slot in range(SLOTS) for source in range(SLOTS)]
 DESIGN_FREQUENCIES = np.linspace(-0.5, 0.5, 4001, endpoint=False)
 SIMULATED_GROUPS = 1 << 14
@@ -19,13 +19,21 @@ IMPULSE_CYCLES = 256
 
 
 class Loop:
-    """Taps in units of 2^-7 as 4x4 arrays [destination, source], poles per cycle in units of 2^-7."""
+    """Taps in units of 2^-7 as 4x4 arrays [destination, source], poles per cycle in units of 2^-7.
 
-    def __init__(self, near, far, comb, poles=()):
+    `comb` is k_1 and `second_comb` k_2 in units of 2^-5; a loop without the second comb tap has None.
+    """
+
+    def __init__(self, near, far, comb, poles=(), far_positions=None, second_comb=None):
         self.near = np.array(near, complex)
         self.far = [np.array(taps, complex) for taps in far]
         self.comb = complex(comb)
+        self.second_comb = None if second_comb is None else complex(second_comb)
         self.poles = tuple(complex(pole) for pole in poles)
+        self.far_positions = far_positions
+
+    def combs(self):
+        return self.comb, 0j if self.second_comb is None else self.second_comb
 
     def denominator(self):
         """Coefficients of D(Z) = product of (1 - pole Z^-1), Z^-1 being one cycle."""
@@ -35,19 +43,39 @@ class Loop:
         return coefficients
 
     def field_bits(self):
-        far_pairs = sum(int(np.count_nonzero(taps)) for taps in self.far)
-        return (16 + far_pairs + len(self.poles)) * m.TAP_FIELD_BITS + 2 * m.COMB_WIDTH
+        far_positions = self.far_positions
+        if far_positions is None:
+            far_positions = sum(int(np.count_nonzero(taps)) for taps in self.far)
+        comb_taps = 1 if self.second_comb is None else 2
+        return (16 + far_positions + len(self.poles)) * m.TAP_FIELD_BITS + comb_taps * 2 * m.COMB_WIDTH
+
+    def fields(self):
+        """Words 1 to 19 of the band set for a loop without poles and at most three far cycles."""
+        if self.poles or len(self.far) > len(m.FAR_CYCLES):
+            raise ValueError("the band set holds no poles and three far cycles")
+        far = list(self.far) + [np.zeros((SLOTS, SLOTS), complex)] * (len(m.FAR_CYCLES) - len(self.far))
+        near = [self.near[slot, source] for slot, source in m.NEAR_PAIRS]
+        far = [far[cycles - 2][slot, source] for cycles, slot, source in m.FAR_TAPS]
+        return m.encode_fields(near, far, self.combs())
 
 
-def present_loop(carrier, notch):
-    near, far, comb = m.decode_fields(band_set(carrier, notch)[1:])
+def field_loop(words, far_positions=len(m.FAR_TAPS), second_comb=True):
+    """Loop of words 1 to 19 of a band set; without `second_comb` its k_2 must be zero."""
+    near, far, combs = m.decode_fields(words)
+    if not second_comb and combs[1]:
+        raise ValueError("k_2 in a loop without the second comb tap")
     near_array = np.zeros((SLOTS, SLOTS), complex)
-    far_array = np.zeros((SLOTS, SLOTS), complex)
+    far_arrays = [np.zeros((SLOTS, SLOTS), complex) for _ in m.FAR_CYCLES]
     for value, (slot, source) in zip(near, m.NEAR_PAIRS):
         near_array[slot, source] = value
-    for value, (slot, source) in zip(far, m.FAR_PAIRS):
-        far_array[slot, source] = value
-    return Loop(near_array, [far_array], comb)
+    for value, (cycles, slot, source) in zip(far, m.FAR_TAPS):
+        far_arrays[cycles - 2][slot, source] = value
+    return Loop(near_array, far_arrays, combs[0], far_positions=far_positions,
+                second_comb=combs[1] if second_comb else None)
+
+
+def adopted_loop(carrier, notch):
+    return field_loop(band_set(carrier, notch)[1:])
 
 
 # transfer functions
@@ -70,10 +98,7 @@ def source_responses(loop, frequencies):
 
 def noise_density(loop, frequencies=m.FREQUENCIES):
     digit_part = np.mean(np.abs(source_responses(loop, frequencies)) ** 2, axis=0)
-    comb = loop.comb / (1 << m.COMB_FRACTION_BITS)
-    second_part = np.abs(1 - comb * np.exp(-2j * np.pi * SLOTS * frequencies)) ** 2
-    digit_share = 1 - m.SECOND_SHARE - m.DROPPED_SHARE
-    return digit_share * digit_part + m.SECOND_SHARE * second_part + m.DROPPED_SHARE
+    return m.DIGIT_SHARE * digit_part + m.comb_density(loop.combs(), frequencies)
 
 
 def inverse_response(loop, cycles=IMPULSE_CYCLES):
@@ -102,8 +127,7 @@ def feedback_bound(loop):
                 kernel[cycle:cycle + len(tail)] += far[slot, source] / TAP_SCALE * tail
             total += float(np.sum(np.abs(kernel.real) + np.abs(kernel.imag)))
         worst = max(worst, total)
-    comb_bound = (abs(loop.comb.real) + abs(loop.comb.imag)) * 2 / (1 << m.COMB_FRACTION_BITS) / 32
-    return worst * 4 / 8 + comb_bound
+    return worst * 4 / 8 + m.comb_bound(loop.combs())
 
 
 def in_band_zeros(loop, carrier, radius=0.9):
@@ -130,9 +154,7 @@ def figures(loop, carrier, notch, reference=None):
     density = noise_density(loop)
     step = m.FREQUENCIES[1] - m.FREQUENCIES[0]
     in_band = m.wrapped_distance(m.FREQUENCIES, carrier) <= m.BAND_HALF_WIDTH
-    comb = loop.comb / (1 << m.COMB_FRACTION_BITS)
-    floor = (m.SECOND_SHARE * np.abs(1 - comb * np.exp(-2j * np.pi * SLOTS * m.FREQUENCIES)) ** 2
-             + m.DROPPED_SHARE)
+    floor = m.comb_density(loop.combs(), m.FREQUENCIES)
     result = {
         "in_band_db": 10 * math.log10(float(np.sum(density[in_band]) * step)),
         "floor_db": 10 * math.log10(float(np.sum(floor[in_band]) * step)),
@@ -191,7 +213,7 @@ def design(carrier, notch, far_pairs, poles, ridge, notch_weight, comb):
         for (cycle, slot), value in zip(labels, values):
             taps = far[cycle - 1] if cycle else near
             taps[slot, source] = m.quantize(value, m.TAP_VALUES, m.TAP_FRACTION_BITS)
-    return Loop(near, far, comb, poles)
+    return Loop(near, far, comb, poles, far_positions=sum(len(pairs) for pairs in far_pairs))
 
 
 def quick_figures(loop, carrier, notch, reference):
@@ -245,35 +267,112 @@ def design_band(carrier, notch, trial):
     return best[1], best_plain[2]
 
 
+# release 1.1's loop: near taps and seven far taps one cycle further back, row sums within 6.8
+
+RELEASE_ROW_LIMIT = 6.8
+RELEASE_RIDGES = tuple(10.0 ** (-1.5 - k / 6) for k in range(13))
+
+
+def row_sum(loop):
+    """Largest sum of |real| + |imaginary| over one destination slot's taps, in code steps per unit digit."""
+    total = np.abs(loop.near.real) + np.abs(loop.near.imag)
+    for far in loop.far:
+        total = total + np.abs(far.real) + np.abs(far.imag)
+    return float(np.max(total.sum(axis=1))) / TAP_SCALE
+
+
+def release_loop(carrier, notch):
+    """Release 1.1's design: the lowest in-band noise, with the notch penalty, among row sums within 6.8.
+
+    Each candidate's notch is measured against the design without a notch at the same ridge.
+    """
+    comb = m.quantize(np.exp(2j * np.pi * SLOTS * carrier), m.COMB_VALUES, m.COMB_FRACTION_BITS)
+    in_band = m.FREQUENCIES[m.wrapped_distance(m.FREQUENCIES, carrier) <= m.BAND_HALF_WIDTH]
+    if notch is not None:
+        in_notch = m.FREQUENCIES[m.wrapped_distance(m.FREQUENCIES, notch) <= m.NOTCH_HALF_WIDTH]
+    best = None
+    for ridge in RELEASE_RIDGES:
+        if notch is not None:
+            reference = noise_density(design(carrier, None, [RELEASE_FAR], (), ridge, 0.0, comb), in_notch).mean()
+        for weight in (0.0,) if notch is None else NOTCH_WEIGHTS:
+            loop = design(carrier, notch, [RELEASE_FAR], (), ridge, weight, comb)
+            if row_sum(loop) > RELEASE_ROW_LIMIT:
+                continue
+            score = 10 * math.log10(float(np.sum(noise_density(loop, in_band)) * m.FREQUENCY_STEP))
+            if notch is not None:
+                notch_db = 10 * math.log10(float(noise_density(loop, in_notch).mean() / reference))
+                score += m.NOTCH_SHORTFALL_WEIGHT * max(0.0, notch_db - m.NOTCH_TARGET_DB)
+            if best is None or score < best[0]:
+                best = (score, loop)
+    return best[1]
+
+
+# far taps shared by lag: b_c[s,s'] = h[4c + s - s'], one complex coefficient per delay of 5 to 19 samples
+
+SHARED_LAGS = np.arange(5, 20)
+
+
+def shared_lag_taps(carrier, notch, ridges, notch_weights, points=201):
+    """Least-squares taps in field order, one set per (ridge, notch weight), not rounded.
+
+    The shared far coefficients couple the source slots, so the four G_j are designed together. The
+    ridge weighs the energy of the 64 taps, in which h[L] appears once for every source it serves.
+    """
+    columns = len(m.NEAR_PAIRS) + len(SHARED_LAGS)
+
+    def basis(frequencies):
+        rows = []
+        for source in range(SLOTS):
+            row = np.zeros((len(frequencies), columns), complex)
+            for slot in range(SLOTS):
+                row[:, SLOTS * slot + source] = np.exp(-2j * np.pi * frequencies * (SLOTS + slot - source))
+            for column, lag in enumerate(SHARED_LAGS):
+                if 2 * SLOTS - source <= lag <= 5 * SLOTS - 1 - source:
+                    row[:, len(m.NEAR_PAIRS) + column] = np.exp(-2j * np.pi * frequencies * lag)
+            rows.append(row)
+        return np.concatenate(rows)
+
+    band = basis(band_points(carrier, m.BAND_HALF_WIDTH, points))
+    normal = band.conj().T @ band / points
+    target = -band.conj().T @ np.ones(band.shape[0]) / points
+    uses = np.concatenate([np.ones(len(m.NEAR_PAIRS)),
+                           [sum(2 * SLOTS - source <= lag <= 5 * SLOTS - 1 - source for source in range(SLOTS))
+                            for lag in SHARED_LAGS]])
+    ridges = np.asarray(ridges)[:, None, None, None]
+    weights = np.asarray(notch_weights)[None, :, None, None]
+    normal = normal + ridges * np.diag(uses)
+    target = np.broadcast_to(target, normal.shape[:-1]).copy()
+    if notch is not None:
+        notch_basis = basis(band_points(notch, m.NOTCH_HALF_WIDTH, 21))
+        normal = normal + weights * (notch_basis.conj().T @ notch_basis / 21)
+        target = target - weights[..., 0] * (notch_basis.conj().T @ np.ones(notch_basis.shape[0]) / 21)
+    values = np.linalg.solve(normal, target[..., None])[..., 0]
+    far = [values[..., len(m.NEAR_PAIRS) + (SLOTS * cycles + slot - source - SHARED_LAGS[0])]
+           for cycles, slot, source in m.FAR_TAPS]
+    return np.concatenate([values[..., :len(m.NEAR_PAIRS)], np.stack(far, axis=-1)], axis=-1)
+
+
+def shared_lag_loop(carrier, notch):
+    """The far-taps-by-lag loop with the adopted loop's selection."""
+    comb = m.quantize(np.exp(2j * np.pi * SLOTS * carrier), m.COMB_VALUES, m.COMB_FRACTION_BITS)
+
+    combs = (comb, 0j)
+
+    def candidates(notch_now, weights):
+        taps = shared_lag_taps(carrier, notch_now, RIDGES, weights)
+        return m.round_taps(taps).reshape(-1, len(m.TAPS))
+
+    plain = m.select_taps(carrier, None, combs, candidates(None, (0.0,)))
+    if notch is None:
+        taps = plain
+    else:
+        reference = m.notch_reference(notch, plain[:len(m.NEAR_PAIRS)], plain[len(m.NEAR_PAIRS):], combs)
+        taps = m.select_taps(carrier, notch, combs, candidates(notch, NOTCH_WEIGHTS), reference)
+    words = m.encode_fields(taps[:len(m.NEAR_PAIRS)], taps[len(m.NEAR_PAIRS):], combs)
+    return field_loop(words, far_positions=len(SHARED_LAGS), second_comb=False)
+
+
 # simulation, all bands at once, on the loop grid of 2^-10 code steps
-
-def full_scale_stimuli(carrier, groups, seed):
-    """Stimuli at the full scale of 32767 per component (the model's two tones, one tone) and a small tone."""
-    two_tone = np.array([complex(i, q) for group in m.full_scale_groups(carrier, groups, seed) for i, q in group])
-    rng = np.random.default_rng(seed + 1000)
-    samples = np.arange(groups * SLOTS)
-    tone = np.exp(2j * np.pi * ((carrier + 0.45 * m.BAND_HALF_WIDTH) * samples + rng.random())) * 32767
-    one_tone = np.clip(np.round(tone.real), -32768, 32767) + 1j * np.clip(np.round(tone.imag), -32768, 32767)
-    small = np.round(tone.real * 0.075) + 1j * np.round(tone.imag * 0.075)
-    return two_tone, one_tone, small
-
-
-def requantize(samples):
-    """Loop-grid input with the dropped bits carried to the next sample (a running floor of the sum)."""
-    def part(values):
-        running = np.cumsum(values.astype(np.int64), axis=-1)
-        floors = np.floor_divide(running, 1 << m.INPUT_SHIFT)
-        previous = np.concatenate([np.zeros(floors.shape[:-1] + (1,), np.int64), floors[..., :-1]], axis=-1)
-        return floors - previous
-    return part(samples.real), part(samples.imag)
-
-
-def split(fraction):
-    shifted = (m.UNIT // 2 + m.DIGIT_STEP // 2) - fraction
-    digit = shifted >> 7
-    second = (((shifted & (m.DIGIT_STEP - 1)) + m.SECOND_STEP // 2) >> 5) - 2
-    return digit, second
-
 
 def simulate(loops, stimuli):
     """Codes, overload count and peaks of each loop for its own stimulus (bands x samples, complex).
@@ -283,7 +382,7 @@ def simulate(loops, stimuli):
     """
     bands = len(loops)
     groups = stimuli.shape[1] // SLOTS
-    input_i, input_q = requantize(stimuli)
+    input_i, input_q = m.requantize(stimuli)
     input_i = input_i.reshape(bands, groups, SLOTS)
     input_q = input_q.reshape(bands, groups, SLOTS)
 
@@ -297,6 +396,8 @@ def simulate(loops, stimuli):
         far_q.append(np.array([value.imag for value in taps]).astype(np.int64))
     comb_i = np.array([loop.comb.real for loop in loops]).astype(np.int64)[:, None]
     comb_q = np.array([loop.comb.imag for loop in loops]).astype(np.int64)[:, None]
+    second_comb_i = np.array([loop.combs()[1].real for loop in loops]).astype(np.int64)[:, None]
+    second_comb_q = np.array([loop.combs()[1].imag for loop in loops]).astype(np.int64)[:, None]
 
     # D(Z) = 1 + delta_1 Z^-1 + delta_2 Z^-2 in units of 2^-14
     order = max(len(loop.poles) for loop in loops)
@@ -351,7 +452,8 @@ def simulate(loops, stimuli):
         # far term of the next cycle: far taps on these digits, and the recursion on the feedback
         older_i = [digit_i] + older_i[:-1]
         older_q = [digit_q] + older_q[:-1]
-        next_i, next_q = zero, zero
+        # k_2 on the second digits of the previous cycle, which reach the quantizer two cycles on
+        next_i, next_q = cmul(-second_comb_i, -second_comb_q, second_i, second_q)
         for cycle in range(history):
             product_i, product_q = mat(far_i[cycle], far_q[cycle], older_i[cycle], older_q[cycle])
             next_i = next_i + product_i.sum(axis=2)
@@ -375,8 +477,8 @@ def simulate(loops, stimuli):
         far_term_i, far_term_q = next_i, next_q
         state_peak = np.maximum(state_peak, np.max(np.maximum(np.abs(far_term_i), np.abs(far_term_q)), axis=1))
 
-        digit_i, second_i = split(sum_i & (m.UNIT - 1))
-        digit_q, second_q = split(sum_q & (m.UNIT - 1))
+        digit_i, second_i = m.split_errors(sum_i & (m.UNIT - 1))
+        digit_q, second_q = m.split_errors(sum_q & (m.UNIT - 1))
 
     return {
         "codes": codes.reshape(bands, groups * SLOTS),
@@ -386,27 +488,18 @@ def simulate(loops, stimuli):
     }
 
 
-def simulated_in_band_db(carrier, stimulus, codes):
-    error = codes - stimulus / (1 << (m.INPUT_SHIFT + m.LOOP_FRACTION_BITS))
-    window = np.hanning(len(error))
-    spectrum = np.abs(np.fft.fft(error * window)) ** 2 / np.sum(window ** 2) / len(error)
-    frequencies = np.fft.fftfreq(len(error))
-    in_band = m.wrapped_distance(frequencies, carrier) <= m.BAND_HALF_WIDTH
-    return 10 * math.log10(float(np.sum(spectrum[in_band])) / 2 / (1 / 12))
-
-
 # the trials
 
 RIDGES = tuple(10.0 ** (-1.5 - k / 4) for k in range(12))
 NOTCH_WEIGHTS = tuple(10.0 ** (-3 + k / 2) for k in range(7))
 TRIALS = {
     "one pole": {
-        "far_pairs": [PRESENT_FAR],
+        "far_pairs": [RELEASE_FAR],
         "radii": (0.1, 0.2, 0.35, 0.5, 0.65, 0.8),
         "offsets": ((0.0,),),
     },
     "pole pair": {
-        "far_pairs": [PRESENT_FAR],
+        "far_pairs": [RELEASE_FAR],
         "radii": (0.5, 0.65, 0.8),
         "offsets": tuple((offset, -offset) for offset in (0.015, 0.03, 0.045)),
     },
@@ -423,19 +516,28 @@ TRIALS = {
 }
 for trial in TRIALS.values():
     trial.update({"ridges": RIDGES, "notch_weights": NOTCH_WEIGHTS, "bound": m.BOUND_LIMIT})
+NAMES = ["release 1.1"] + list(TRIALS) + ["three cycles, adopted", "far taps by lag"]
+
+
+def trial_loops(name):
+    """(loop, the same band's loop without a notch) for every catalogue band."""
+    if name == "release 1.1":
+        return [(release_loop(carrier, notch), release_loop(carrier, None)) for carrier, notch in BANDS]
+    if name == "three cycles, adopted":
+        return [(adopted_loop(carrier, notch), adopted_loop(carrier, None)) for carrier, notch in BANDS]
+    if name == "far taps by lag":
+        return [(shared_lag_loop(carrier, notch), shared_lag_loop(carrier, None)) for carrier, notch in BANDS]
+    return [design_band(carrier, notch, TRIALS[name]) for carrier, notch in BANDS]
 
 
 def run_trial(name, groups=SIMULATED_GROUPS):
-    if name == "present":
-        pairs = [(present_loop(carrier, notch), present_loop(carrier, None)) for carrier, notch in BANDS]
-    else:
-        pairs = [design_band(carrier, notch, TRIALS[name]) for carrier, notch in BANDS]
+    pairs = trial_loops(name)
     loops = [loop for loop, _ in pairs]
     rows = []
     for (carrier, notch), (loop, plain) in zip(BANDS, pairs):
         rows.append(figures(loop, carrier, notch, noise_density(plain)))
-    for stimulus_index in range(3):
-        stimuli = np.array([full_scale_stimuli(carrier, groups, index)[stimulus_index]
+    for stimulus_index in range(len(m.STIMULUS_NAMES)):
+        stimuli = np.array([m.stimuli(carrier, groups, index)[stimulus_index]
                             for index, (carrier, _) in enumerate(BANDS)])
         result = simulate(loops, stimuli)
         for index, (carrier, _) in enumerate(BANDS):
@@ -443,7 +545,7 @@ def run_trial(name, groups=SIMULATED_GROUPS):
             row["overloads"] = row.get("overloads", 0) + int(result["overloads"][index])
             row["peak"] = max(row.get("peak", 0.0), float(result["peak"][index]))
             row["state_peak"] = max(row.get("state_peak", 0.0), float(result["state_peak"][index]))
-            simulated = simulated_in_band_db(carrier, stimuli[index], result["codes"][index])
+            simulated = m.simulated_in_band_db(carrier, stimuli[index], result["codes"][index])
             if stimulus_index == 0:
                 row["simulated_db"] = simulated
             else:
@@ -458,7 +560,7 @@ def report(name, rows):
              "band  in-band dB  simulated dB  worst other dB  floor dB  notch dB  peak gain  bound  zeros"
              "  max |pole|  peak |v|  overloads  field bits"]
     for index, row in enumerate(rows):
-        lines.append("%4d  %10.1f  %12.1f  %14.1f  %8.1f  %8.1f  %9.2f  %5.2f  %5d  %10.2f  %8.2f  %9d  %10d" % (
+        lines.append("%4d  %10.1f  %12.1f  %14.1f  %8.1f  %8.1f  %9.2f  %5.3f  %5d  %10.2f  %8.2f  %9d  %10d" % (
             index, row["in_band_db"], row["simulated_db"], row["worst_simulated_db"], row["floor_db"],
             row.get("notch_db", float("nan")), row["peak_gain"], row["bound"], row["zeros"], row["max_pole"],
             row["peak"], row["overloads"], row["field_bits"]))
@@ -466,7 +568,7 @@ def report(name, rows):
 
 
 if __name__ == "__main__":
-    names = sys.argv[1:] or ["present"] + list(TRIALS)
+    names = sys.argv[1:] or NAMES
     for name in names:
         start = time.time()
         _, rows = run_trial(name)

@@ -12,7 +12,7 @@ SLOTS = 4
 
 
 def band_words(band):
-    """Eight 64-bit words of band `band`, as the store holds them."""
+    """Twenty 64-bit words of catalogue band `band`, as a band of the store holds them."""
     return band_set(*BANDS[band])
 
 
