@@ -662,19 +662,18 @@ Hand-off views
 
 ``make views-check`` reads every view back with a tool that consumes it and
 compares the timing model with flat timing of the block on ports of every
-interface (verification plan, section "Hand-off views"). On release 1.1's
-views (run record "Release run 1.1") the check fails on one arc: the latest
-clock-to-output at ``hresp`` is 8.5 ps (slow), 10.4 ps (typical) and
-11.8 ps (fast) below flat timing without derates, against the check's
-5.0 ps, so the chip must add that much to the model's ``hresp`` arc. The
-cause was not found. The figures below are release 1.0's, whose views passed
-the check. On that database (run record "Release run 1.0"), without derates the model equals
-flat timing on setup and hold and lies up to 3.9 ps below it on the latest
-clock-to-output. The model carries no on-chip variation and no
+interface (verification plan, section "Hand-off views"). The model's
+clock-to-output tables are timed on the layout at each load point, so they
+carry the wire from each output buffer to its pin, and the ``hresp`` arc,
+which release run 1.1's own views put 8.5 to 11.8 ps early, needs no margin
+of its own. On views written from release 1.1's final database with this
+flow (run record "Timing model at hresp"), the check passes at every corner.
+Without derates the model equals flat timing on setup and hold and lies
+within 0.3 ps of it on the latest clock-to-output. The model carries no on-chip variation and no
 minimum clock-to-output, so the chip must allow for both at the block's
 ports: against flat timing with the specification's derates the model reads
-up to 26 ps optimistic on setup and 17 ps on hold at SS, and its single
-clock-to-output, which serves hold as well, is up to 33 ps later than the
+up to 23 ps optimistic on setup and 15 ps on hold at SS, and its single
+clock-to-output, which serves hold as well, is up to 36 ps later than the
 earliest arrival at the DAC code pins. The model holds the tree's insertion
 delay in its arcs, so the chip must time it with propagated clocks. Shift
 mode has no model: the chip times it on the netlist and parasitics with the

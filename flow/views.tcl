@@ -83,12 +83,15 @@ if {$view eq "func"} {
 
 if {$view in {slow typical fast}} {
   # constraints without port driver and load
-  # write_timing_model counts a set_driving_cell into every arc, and its output
-  # tables add the load again on top of an arrival that already carries set_load,
-  # so the model is written from a copy of the SDC that leaves both out
+  # write_timing_model counts a set_driving_cell into every arc, so the model is
+  # written from a copy of the SDC that leaves it out; the output loads are set
+  # below, one table point at a time
   set source [open constraints/func.sdc]
   set text [read $source]
   close $source
+  if {![regexp -line {^\s*set_load\s+(\S+)\s} $text -> sdc_load]} {
+    error "constraints/func.sdc sets no output load"
+  }
   set text [regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $text {}]
   set model_sdc $::env(BACKEND_BUILD)/views_model.sdc
   set copy [open $model_sdc w]
@@ -99,6 +102,143 @@ if {$view in {slow typical fast}} {
 
   # the model carries the tree's insertion delay but no source latency
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
-  puts "views: $views/${design}_$view.lib"
+  set lib $views/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib
+
+  # clock-to-output tables timed on the layout
+  # write_timing_model scales only the output buffer with the load and keeps the
+  # wire from it to the pin at its unloaded delay, so a long output wire reads
+  # early (hresp in release 1.1: 64 um of M3, 8.5 to 11.8 ps at 10 fF). Each point
+  # is timed with its load less the pin's own capacitance on the port, without
+  # derates as the model is written. Points below that capacitance, which no top
+  # can reach, continue the line through the first two timed points.
+  set file [open $lib]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pin_caps {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+      set pin [expr {$kind eq "pin" ? $name : ""}]
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([0-9.]+);} $line -> cap]} {
+      set pin_cap $cap
+    } elseif {$pin ne "" && [regexp {timing_type : (rising|falling)_edge;} $line]} {
+      if {[dict exists $pin_caps $pin]} {
+        error "$pin has more than one clock-to-output arc in $lib"
+      }
+      dict set pin_caps $pin $pin_cap
+    } elseif {$pin ne "" && [dict exists $pin_caps $pin] && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+      set axis [lmap value [split $index ,] { string trim $value }]
+      if {![info exists loads]} {
+        set loads $axis
+      } elseif {$axis ne $loads} {
+        error "$pin has a load axis of its own in $lib"
+      }
+    }
+  }
+  if {![dict size $pin_caps]} {
+    error "$lib has no clock-to-output arc"
+  }
+
+  unset_timing_derate
+  set measured {}
+  foreach point [concat pin $loads] {
+    dict for {pin pin_cap} $pin_caps {
+      set load [expr {$point eq "pin" ? 0.0 : max(0.0, $point - $pin_cap)}]
+      set_load $load [get_ports $pin]
+    }
+    # on a net with parasitics, a set_load after timing leaves the wire out of its
+    # delay, so the parasitics are read again at every point
+    read_spef -corner $view $final/6_final.spef
+    dict for {pin pin_cap} $pin_caps {
+      if {$point eq "pin"} {
+        set load $pin_cap
+      } elseif {$point > $pin_cap} {
+        set load $point
+      } else {
+        continue
+      }
+      set port_pin [sta::get_port_pin [get_ports $pin]]
+      foreach {table property} {
+        cell_rise arrival_max_rise cell_fall arrival_max_fall
+        rise_transition slew_max_rise fall_transition slew_max_fall
+      } {
+        set value [get_property $port_pin $property]
+        if {![string is double -strict $value]} {
+          error "$pin has no $property at $point fF"
+        }
+        dict lappend measured $pin,$table $load $value
+      }
+    }
+  }
+
+  # linear in load between the points of a table, as a top reads it
+  proc table_value {loads values load} {
+    set index 1
+    while {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {
+      incr index
+    }
+    set x0 [lindex $loads [expr {$index - 1}]]
+    set x1 [lindex $loads $index]
+    set y0 [lindex $values [expr {$index - 1}]]
+    set y1 [lindex $values $index]
+    return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+  }
+
+  set text_out {}
+  set written 0
+  set pin ""
+  set table ""
+  set worst 0.0
+  set worst_arc none
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+      set pin [expr {$kind eq "pin" ? $name : ""}]
+      set table ""
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
+      set table $name
+    } elseif {[dict exists $pin_caps $pin] && $table ne ""
+              && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head old tail]} {
+      set pin_cap [dict get $pin_caps $pin]
+      set old [lmap value [split $old ,] { string trim $value }]
+      set points [dict get $measured $pin,$table]
+      lassign $points x0 y0 x1 y1
+      set new {}
+      foreach load $loads {
+        if {$load <= $pin_cap} {
+          lappend new [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+        } else {
+          lappend new [dict get [lrange $points 2 end] $load]
+        }
+      }
+
+      # at the pin's own capacitance, the model's delay is the layout's
+      if {[string match cell_* $table]} {
+        set drift [expr {[table_value $loads $old $pin_cap] - $y0}]
+        if {abs($drift) > 0.1} {
+          error [format "%s %s at the pin's own %.2f fF: %.2f ps in the model, %.2f ps on the layout" \
+            $pin $table $pin_cap [expr {$y0 + $drift}] $y0]
+        }
+        set change [expr {[table_value $loads $new [expr {$pin_cap + $sdc_load}]] \
+                          - [table_value $loads $old [expr {$pin_cap + $sdc_load}]]}]
+        if {$change > $worst} {
+          set worst $change
+          set worst_arc "$pin $table"
+        }
+      }
+      set line "$head[join [lmap value $new { format %.5f $value }] ,]$tail"
+      set table ""
+      incr written
+    }
+    lappend text_out $line
+  }
+  if {$written != 4 * [dict size $pin_caps]} {
+    error "$written clock-to-output tables rewritten in $lib, for [dict size $pin_caps] outputs"
+  }
+  set file [open $lib w]
+  puts -nonewline $file [join $text_out "\n"]
+  close $file
+  puts [format "views: %d clock-to-output tables of %d outputs measured on the layout, at the SDC's %s fF at most %+.1f ps (%s)" \
+    $written [dict size $pin_caps] $sdc_load $worst $worst_arc]
+  puts "views: $lib"
 }

@@ -202,3 +202,14 @@ column.
      - 0
      - 14,596 with macros
      - ``release-1.1.rst``
+   * - timing model at hresp, on release run 1.1's database (commit bb0bdbf):
+       clock-to-output tables timed on the layout
+     - hand-off views written again; views check PASS
+     - 78,874 placed (release run 1.1)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - ``views-hresp.rst``

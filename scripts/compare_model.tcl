@@ -5,8 +5,8 @@ set design samarkand_dsm
 set macro_masters {fakeregfile_32x46 fakeram7_256x32 fakeram7_128x64}
 
 # limits in ps, on the model against flat timing with the derates left out, as the model is written
-# Setup and hold arcs are flat timing's own figures. Clock-to-output tables scale only
-# the driving cell with load, not the wire from it to the pin (hresp at slow: 3.5 ps).
+# Setup and hold arcs are flat timing's own figures. Clock-to-output tables are timed on
+# the layout at their own load points, and the model reads between them in a straight line.
 set setup_hold_limit 1.0
 set output_limit 5.0
 

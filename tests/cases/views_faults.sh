@@ -20,13 +20,20 @@ awk '/^      LAYER M8 ;/ { skip = 1; next } skip && /^        RECT/ { next } { s
 rm "$faults/$design.gds"
 head -c 1000000 "$VIEWS_DIR/$design.gds" > "$faults/$design.gds"
 
-# a slow model whose rx0_data[0] needs 20 ps more setup than the layout
+# a slow model whose rx0_data[0] needs 20 ps more setup than the layout, and whose
+# hresp arrives 8 ps before it, as an output wire left out of the tables would
 rm "$faults/${design}_slow.lib"
 awk '/pin\("rx0_data\[0\]"\)/ { port = 1 } /^    pin\(/ && !/rx0_data\[0\]/ { port = 0 }
      port && /timing_type : setup_rising/ { setup = 1 } port && /timing_type : hold_rising/ { setup = 0 }
      port && setup && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2)
        sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value + 20) "\"") }
-     { print }' "$VIEWS_DIR/${design}_slow.lib" > "$faults/${design}_slow.lib"
+     { print }' "$VIEWS_DIR/${design}_slow.lib" |
+  awk '/pin\("hresp"\)/ { port = 1 } /^    pin\(/ && !/"hresp"/ { port = 0 }
+     port && /cell_(rise|fall)\(/ { delay = 1 } port && /_transition\(/ { delay = 0 }
+     port && delay && /values\("/ { match($0, /"[-0-9.,]+"/); count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+       text = sprintf("%.5f", values[1] - 8); for (i = 2; i <= count; i++) text = text "," sprintf("%.5f", values[i] - 8)
+       sub(/"[-0-9.,]+"/, "\"" text "\"") }
+     { print }' > "$faults/${design}_slow.lib"
 
 # no typical parasitics
 rm "$faults/${design}_typical.spef"
@@ -52,6 +59,10 @@ for expected in \
 done
 if ! grep -q -E '^slow +lane +rx0_data\[0\] .* setup .*FAIL' "$REPORTS/model_slow.txt"; then
   echo "views faults: the model comparison did not flag the setup of rx0_data[0]"
+  misses=$((misses + 1))
+fi
+if ! grep -q -E '^slow +ahb +hresp .* c-to-q max .*FAIL' "$REPORTS/model_slow.txt"; then
+  echo "views faults: the model comparison did not flag the clock-to-output of hresp"
   misses=$((misses + 1))
 fi
 if [ $code -eq 0 ]; then
