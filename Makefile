@@ -144,6 +144,11 @@ test-floorplan-faults: test-flow
 	@grep "^FAIL chains:.*ends on a first stage [1-9]" $(BUILD)/check_faults.log || { echo "check_floorplan missed the chain that ends on a first stage"; exit 1; }
 	@echo "check_floorplan failed on each planted fault, as it must"
 
+# each planted RTL fault of tests/faults/faults.list must fail a bench run (outside CI, about 40 minutes)
+.PHONY: planted-faults
+planted-faults:
+	bash tests/faults/run.sh
+
 # the reset checks share their cell models, so they run one after the other
 test-reset: test-flow
 	time $(MAKE) --no-print-directory -j1 reset-xcheck reset-xcheck-bad

@@ -116,7 +116,8 @@
       "+test=window",
       "+test=bridge",
       "+test=strobe",
-      "+test=pointer_jump"
+      "+test=pointer_jump",
+      "+test=bands"
     ]
   },
   "spec": "doc/plan.rst",
@@ -135,7 +136,7 @@
   },
   "goal": {
     "figure": "die_area_um2",
-    "claimed": 30815
+    "claimed": 38883
   },
   "lineage": {
     "kind": "own",

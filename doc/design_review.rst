@@ -176,3 +176,97 @@ Second review
        the new value has settled; the receiver ignores the pointer while it
        is low.
      - ``murphi`` alignment model; bench ``restarts``
+
+Review of the fourth-order loop
+-------------------------------
+
+The loop with far taps two to four cycles back and the band set of six bands
+of 20 words were reviewed before their RTL was written, from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R3-1
+     - The notch of band 5 (carrier 0.20, notch -0.15) cannot reach -16.2 dB:
+       the second digit passes the first-order comb unshaped at the notch,
+       and that floor (0.054 of 1/12 against 1.77 for the band designed
+       without a notch) caps the depth at -15.2 dB for any taps.
+     - medium
+     - A second comb tap two cycles back puts a zero of the second digit's
+       transfer at the notch (``k_2``, formed in the lag-two far stage).
+     - ``model`` sweep of the catalogue; bench ``bands``
+   * - R3-2
+     - The band table gave release 1.1's figures and two notch limits
+       (-15 and -16.2 dB).
+     - medium
+     - Table regenerated from the adopted loop; one limit, -16.2 dB.
+     - ``model`` sweep
+   * - R3-3
+     - For three groups after a switch, the new band's near taps meet the old
+       band's far taps. The mixed feedback bound reaches 4.17 steps (band 7
+       to 12), so a full-scale input could saturate the quantizer.
+     - medium
+     - The apply clears ``far``, ``p3`` and ``p4``; every later group uses a
+       subset of the new band's taps.
+     - ``model`` switch test; bench ``band_switch`` bit-exact
+   * - R3-4
+     - The interface said the loop fields take full effect at E(B+12), while
+       the far pipeline still added old products for three groups.
+     - medium
+     - With R3-3 the interface states that the far part restarts at that
+       group.
+     - bench ``band_switch``
+   * - R3-5
+     - Far triples formed in the cycle put an adder in the far path (about
+       835 ps against 862 ps); storing them was not counted.
+     - medium
+     - Far triples are stored at the band load; the far path has its own
+       budget in the plan.
+     - synthesis and placed trial (run record ``fourth-order-loop``)
+   * - R3-6
+     - One digit copy per far stage would load the end of the recursion with
+       seven register groups instead of five.
+     - medium
+     - One far copy per source slot, buffered to the three stages off the
+       recursion.
+     - placed trial, loop path report (run record ``fourth-order-loop``)
+   * - R3-7
+     - Size and area were not recomputed; an estimate gives about 95,600
+       cells and a bounding box near 36,700 um2.
+     - medium
+     - Synthesized; planned size and outline derived from the new netlist,
+       limits past their ceiling listed as pending.
+     - run record ``fourth-order-loop``
+   * - R3-8
+     - Cases name bands 13 and 9, which a six-band store cannot hold, and no
+       mapping from the catalogue to the store is given.
+     - medium
+     - Any catalogue band can be written at any store place; cases name
+       catalogue bands and the bench chooses places.
+     - bench ``bands``, ``band_switch``, ``config``
+   * - R3-9
+     - The order was defined as the number of zeros of each ``G_j`` (16 to 19
+       as polynomials), and a peak gain of 3.5 or less was claimed where four
+       bands reach 3.52 to 3.64.
+     - low
+     - The order counts the zeros about the signal band and at the notch;
+       the claim is on the feedback bound.
+     - document
+   * - R3-10
+     - The bound text summed 64 taps where 16 feed a slot.
+     - low
+     - Corrected.
+     - document
+   * - R3-11
+     - Stale figures: a 138-cycle copy, eight words, a 448-bit field bus, nine
+       clock gates, 2,360 field flip-flops.
+     - low
+     - Corrected from the design and its synthesis.
+     - document

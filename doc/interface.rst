@@ -277,7 +277,7 @@ and insert wait states; every other register answers with no wait state.
      - ``BAND``
      - core
      - RW
-     - write [3:0] ``request``; read [3:0] ``request``, [7:4] ``active``,
+     - write [3:0] ``request``, 0 to 5; read [3:0] ``request``, [7:4] ``active``,
        [8] ``switch_pending``
    * - 0x010C
      - ``STORE``
@@ -333,11 +333,12 @@ released stream undisturbed.
 Coefficient store
 -----------------
 
-The store holds 16 band sets of eight 64-bit words in each of two
+The store holds six band sets of 20 64-bit words in each of two
 ``fakeram7_128x64`` macros, the active and the shadow. Word ``w`` of band
-``b`` is at macro address ``8b + w``. AHB reads and writes reach the shadow
-only: the lower half of word ``w`` of band ``b`` is at
-``0x1000 + 64b + 8w`` and the upper half 4 bytes above. A write of a lower
+``b`` is at macro address ``20b + w``, and addresses 120 to 127 are spare: no
+band switch reads them. AHB reads and writes reach the shadow only: the lower
+half of the word at macro address ``a`` is at ``0x1000 + 8a`` and the upper
+half 4 bytes above. A write of a lower
 half is held in a register; a write of the upper half writes the whole word
 from the held lower half. A read returns the stored half. The layout of a
 band set is given in the plan under "Band set".
@@ -355,14 +356,18 @@ after a core reset is accepted only when every shadow word has been written
 since that reset; otherwise it gets an ERROR response and nothing changes. A
 later swap is always accepted.
 
-A write to ``BAND.request`` starts a band switch. During the next full
-multiframe the eight words of the requested band are read from the active
+A write to ``BAND.request`` of 0 to 5 starts a band switch. A write of 6 to
+15 gets an ERROR response and changes nothing. During the next full
+multiframe the 20 words of the requested band are read from the active
 macro into staging registers; at the following multiframe boundary
 (count 0, cycle B) the new band takes effect, frequency word and loop fields
 alike, for the group of four output samples whose codes appear at the DAC port
-at edge E(B+12) and for every later group. A new request while a
-switch is pending replaces it if its prefetch has not started; otherwise it
-waits for the pending switch to be applied.
+at edge E(B+12) and for every later group. The modulator's feedback from
+errors two to four cycles back starts again from zero at that group, so its
+far part holds only products of the new band's fields, with the errors of the
+group before it and later. A new request while a switch is pending replaces
+it if its prefetch has not started; otherwise it waits for the pending switch
+to be applied.
 
 Sine tables
 -----------
@@ -431,12 +436,12 @@ A core reset with ``hresetn`` held high returns the core registers and the
 band control to their reset values, and leaves the ``hclk`` registers and
 every memory as they were. The frequency word is cleared. The loop fields are
 not reset, because a band's words reach the datapath only through a band
-switch. The switch needs a valid store, reads all eight words of the
+switch. The switch needs a valid store, reads all 20 words of the
 requested band from the active macro, and applies the frequency word and the
 loop fields from the same output group on, and the release waits for that
 switch. No word from before the reset, and no set that the reset cut in half,
 can therefore reach the DAC port. A reset of the loop fields would add a
-reset to about 1,260 flip-flops on gated clocks (the staging registers and
+reset to about 3,800 flip-flops on gated clocks (the staging registers and
 the modulator's field registers) and change nothing at the ports.
 
 .. list-table::

@@ -96,7 +96,9 @@ expires, or when the codes changed away from a rising edge of ``core_clk``.
 Cases
 -----
 
-``model/make_cases.py`` writes the cases.
+``model/make_cases.py`` writes the cases. ``tests/cases/bands.hex`` holds the
+model's catalogue of 16 bands, 20 words each (band ``b`` word ``w`` on line
+``20 b + w``), and a case names its bands by catalogue number.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +125,23 @@ Cases
      - 1
      - 2,560
      - ``band_switch``, ``config``
+   * - ``bands/00`` to ``bands/15``
+     - the model's two tones at full scale, 512 samples, catalogue band
+       ``NN`` alone
+     - 1
+     - 512
+     - ``bands``
+
+The store holds six bands, so the bench writes each catalogue band that a
+run needs at a store band of its own choice and requests that store band.
+Unless a run says otherwise, catalogue band ``c`` of the case goes to store
+band ``c mod 6`` (workload: 7 in store band 1; restarts: 2 in store band 2;
+band_switch: 13 in store band 1 and 3 in store band 3), the other store bands
+take other catalogue bands, and the spare words 120 to 127 get values of
+their own, since the first swap after a core reset needs every one of the 128
+words. The bench keeps an image of everything that it has written to the
+shadow and compares every ``COEF`` read with it. A swap copies the new active
+macro into the new shadow, so the shadow reads the image after a swap too.
 
 The switch group is derived from the contract. With ``RELEASE.point`` 0x60
 and the switch applied at the boundary ``B`` eight multiframes after the
@@ -181,22 +200,32 @@ Runs
      - reset values, read-back, reserved bits, writes to ``ID`` and
        ``STATE`` ignored with OKAY, ERROR for every size but a word, for a
        misaligned and for an unmapped address; full table load, read-back
-       of every entry through two copies; the first swap refused with one
-       word never written and with one word written in its lower half only;
-       a lower half alone leaves the stored word unchanged; copy-back; a core
-       reset in the middle of an edit makes the store invalid and the next
-       swap needs every word; the DR-7 sequence; a ``COEF`` read issued
-       right after a swap returns the value that the swap made active (the
-       last store word, which a copy in address order reaches last); then a
-       switch to band 3
-       against the model; table accesses with the oscillator running get
-       ERROR, change no entry and leave the codes bit-exact; ``NCO.run`` 0
-       stops the link without an error
+       of every entry through two copies; the first swap refused with spare
+       word 127 never written and with it written in its lower half only; a
+       core reset in the middle of an edit of store band 3 makes the store
+       invalid, and the next swap is refused with four words written and
+       again with every band word but no spare word written; copy-back of
+       store bands 0 to 5 and of the spare words; a write and read-back of
+       both halves of the first and last words of the map (band 0 word 0,
+       band 5 word 19 at macro address 119, spare words 120 and 127); a
+       lower half alone leaves the stored word unchanged; the DR-7 sequence
+       on store bands 3 and 5 (catalogue band 3 in store band 3, swap,
+       catalogue band 6 in store band 5, swap, both read back); a ``COEF``
+       read issued right after a swap returns the value that the swap made
+       active (spare word 127, which a copy in address order reaches last);
+       ``BAND`` writes of 6 and 15 get ERROR and leave ``BAND`` as it was,
+       with a band in force and again while the switch to store band 3
+       waits for its prefetch, so that an accepted one would replace it; then
+       catalogue band 13 from store band 1 in traffic and the switch to store
+       band 3 against the model; table accesses with the oscillator running
+       get ERROR, change no entry and leave the codes bit-exact;
+       ``NCO.run`` 0 stops the link without an error
      - DR-7, DR-8, R2-3
    * - ``band_switch``
-     - traffic on band 13, a switch to band 3 requested two multiframes
-       ahead
-     - every group against the model across the switch; ``BAND`` after it
+     - traffic on catalogue band 13 (store band 1), a switch to catalogue
+       band 3 (store band 3) requested two multiframes ahead
+     - every group against the model across the switch, whose far part
+       starts again from zero; ``BAND`` after it
      - DR-6
    * - ``lane_errors``
      - after release: a framing error in the lane field, in the word field,
@@ -258,6 +287,17 @@ Runs
      - sixteen link restarts at random points with the lanes running
      - same latency, bit-exact after each, no error flag
      - R2-6
+   * - ``bands``
+     - every catalogue band in turn, written six at a time into the shadow
+       and swapped in (catalogue band ``c`` of group ``g`` in store band
+       ``(c + g) mod 6``, so store band 5 serves in all three groups); for
+       each, the link stopped, every lane reset with a new phase and delay,
+       the band switched in, and the link enabled again
+     - the release at the predicted multiframe and latency, and 512 groups
+       of the band's own case against the model from the first released
+       sample; ``BAND`` reads the store band as active; no error flag
+     - every band of the catalogue at the ports, the store's six band
+       places
 
 The plan's alignment cases that are marked for the top level are covered as
 follows: drift later and earlier in ``lane_errors``, a lane reset after
@@ -293,6 +333,13 @@ only in the first four lane cycles after a lane reset, before the core uses
 the pointer. A fault in the last bits of one slot's product changes that
 slot's mixed sample by one LSB for roughly one sample in 20,000, so it needs
 a far longer case than the bench carries.
+A far partial sum that is not cleared by an invalid group does not reach the
+ports either. Every invalid stretch at the ports, before a release and after
+a stop, is many cycles long, and with ``p4`` kept through it the ``bands``
+run still passes. The modulator unit bench judges that clear with gaps of one to
+four cycles (see "Modulator unit bench"). The reserved bits 1180 to 1215 of
+a band set and bits [63:32] of its word 0 are zero in every case, so no run
+shows that they are not staged.
 
 Running
 -------
@@ -300,9 +347,63 @@ Running
 ``tb/run_bench.sh`` builds the bench with Verilator against the RTL files of
 ``design.json`` and the macro models in ``tb/macros/``, and runs every run
 from the project's root as sign-off does, with ``+period_ns`` last.
-``tb/run_bench.sh config window`` runs only the named runs. It prints each
-run's verdict, time and figures, and fails when the runs take more than 40 s
-together.
+``tb/run_bench.sh config window`` runs only the named runs, and a name that
+matches no run fails. ``BENCH_RTL`` and ``BENCH_OUT`` take the design files
+from another folder and build in another, as the planted-fault script does,
+and ``BENCH_PLUSARGS`` adds plusargs to every run (``+cases=DIR`` reads the
+cases from another folder). The script prints each run's verdict, time and
+figures, and fails when the runs take more than 40 s together.
+
+The times below were measured by ``tb/run_bench.sh`` on the fourth-order RTL
+(the working tree after commit 476573a), with Verilator 5.046 as sign-off
+builds the bench, four build jobs and other work running on the machine. The
+build took 185 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+   * - ``workload``
+     - 18 us
+     - 1.01 s
+   * - ``restarts +seed=1``
+     - 28 us
+     - 1.56 s
+   * - ``resets``
+     - 35 us
+     - 1.95 s
+   * - ``config``
+     - 52 us
+     - 2.63 s
+   * - ``band_switch``
+     - 16 us
+     - 0.87 s
+   * - ``lane_errors``
+     - 25 us
+     - 1.39 s
+   * - ``window``
+     - 28 us
+     - 1.36 s
+   * - ``bridge``
+     - 39 us
+     - 1.93 s
+   * - ``strobe``
+     - 23 us
+     - 1.22 s
+   * - ``pointer_jump``
+     - 22 us
+     - 1.23 s
+   * - ``bands``
+     - 47 us
+     - 3.01 s
+   * - together
+     - 333 us
+     - 18.2 s
+
+An earlier pass of the same runs, with more load on the machine, took 25.2 s
+together (``bands`` 3.64 s).
 
 Coverage
 --------
@@ -697,8 +798,48 @@ restart is again 125 cycles from the boundary and 29 from the release point.
 Configuration unit bench
 ------------------------
 
-``tb/unit/run_config.sh`` runs the configuration unit bench outside CI. Its
-``store`` test ends with a core reset alone, taken in the middle of an edit of
+``tb/unit/run_config.sh`` runs the configuration unit bench outside CI. Two
+probes are bound into the macro model and the clock gate wrapper, so that the
+bench sees the macro pins and every staging load without naming anything
+inside the store. Every switch that the ``store`` and ``band`` tests apply is
+checked cycle by cycle against the plan's section "Band switch", with the
+prefetch start P taken as 256 cycles before the boundary B at which the
+frequency word changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cycles
+   * - read of word ``w`` of band ``b`` (macro address ``20 b + w``) on the
+       pins of the active macro, the only access of that macro in the cycle,
+       and no 21st read
+     - P+2+w, the read being issued in P+1+w
+   * - exactly 20 staging loads, one per cycle, each through a clock gate of
+       its own, and no other gate enabled from P to P+39
+     - P+3 to P+22
+   * - frequency word of the band on ``nco_frequency``
+     - from B, count 0
+   * - ``loop_fields_apply``, with the 1,180 field bits of words 1 to 19 on
+       ``loop_fields`` and unchanged since B
+     - B+6, count 6
+
+The ``band`` test also writes every request from 6 to 15 (and one with the
+upper bits set) with no band in force, with a request waiting for the first
+swap, with a switch waiting for its prefetch and during a prefetch: each gets
+ERROR, ``BAND`` reads as before, and the pending and queued switches are
+applied as requested. A swap at count 150 starts a copy that the next
+prefetch meets. The copy then lasts exactly 20 cycles longer than a plain
+swap's (the ``store_busy`` output of ``core_config``), the switch takes the words
+of the table that the swap made active, and the copied words read back
+intact. The ``store`` test leaves spare word 127 out of the first swap, then
+writes its lower half only, and after a core reset leaves all eight spare
+words out while every band word is written; each of those swaps is refused.
+On the fourth-order RTL (the working tree after commit 476573a) every test
+passes: ``registers`` 158 checks, ``first_cycle`` 17, ``bridge`` 1,288,
+``store`` 1,990, ``band`` 1,769 and ``tables`` 189.
+
+The ``store`` test ends with a core reset alone, taken in the middle of an edit of
 band 3 while band 5 is in force. Until the interface document stated what
 such a reset does (section "Resets", "Core reset alone"), the test required
 the NCO word and the loop fields that ``core_config`` drives to read 0 after
@@ -718,7 +859,7 @@ statement instead. The RTL is unchanged.
    * - state before the reset
      - band 5 in force, four words of band 3 edited
      - also ``RELEASE.point`` 0x47, ``NCO.run`` 1, ``active_macro`` 1, a
-       lone lower half written and a switch to band 9 pending
+       lone lower half written and a switch to band 4 pending
    * - frequency word and loop fields
      - both 0 once, 20 ``hclk`` cycles after the reset
      - frequency word 0, ``band_in_force`` 0 and no ``loop_fields_apply``
@@ -741,8 +882,8 @@ statement instead. The RTL is unchanged.
      - band 3's frequency word and loop fields, exactly one apply, at
        counts 0 and 6, ``band_in_force`` 1 and ``BAND`` 0x033
 
-On the unchanged RTL the earlier test fails one of 1,291 checks
-(``frequency and fields cleared by core reset``) and the present one passes
+On the RTL of release 1.1 the earlier test failed one of 1,291 checks
+(``frequency and fields cleared by core reset``) and the present one passed
 all 1,356. Each of these faults, planted in a copy of the RTL, makes the
 present test fail:
 
@@ -765,6 +906,101 @@ present test fail:
 The ``band`` test's first check compared the loop fields with 0 after the
 power-on reset, which held only because Verilator starts every variable at 0.
 It now checks the frequency word and ``band_in_force``.
+
+Modulator unit bench
+--------------------
+
+``tb/unit/run_datapath.sh modulator`` drives ``modulator`` alone from vectors
+that ``tb/unit/datapath_vectors.py`` writes with the reference model's
+``Modulator`` into ``build/datapath/vectors/modulator``, and compares the code
+group of every cycle, idle groups included, with the model's. The group at the
+input in cycle ``t`` leaves the output register at the end of ``t + 5``. The
+model resets its loop state for every invalid group and clears the far part
+at every apply, as the plan states under "Pipeline and control". The 6,000
+cycles hold:
+
+* valid stretches broken by gaps of 1, 2, 3, 4, 16 and 40 invalid cycles, and
+  two one-cycle gaps with a single valid group between them;
+* seven applies: after 20 groups with no band in force (a plain rounding
+  quantizer), in mid traffic, in the first valid cycle after a one-cycle gap,
+  and inside gaps of 16 and of 3 cycles;
+* catalogue bands 13 and 3 (from ``tests/cases/bands.hex``) under two tones
+  at full scale, and three field sets whose 1,180 bits are drawn at random,
+  so that every tap and comb tap spans its whole range, under full-scale
+  random samples, where 99 code parts saturate (no catalogue band reaches
+  the quantizer's limits);
+* ``fields_next`` carrying the set to be applied from six cycles before its
+  apply to two after, and another random set at every other time.
+
+At the ports an invalid stretch is always long (before a release and after
+a stop), so a fault in the clear of the far sums by an invalid group is
+judged here and not by the top-level bench (see "Planted RTL faults").
+
+Planted RTL faults
+------------------
+
+``tests/faults/run.sh`` plants each fault of ``tests/faults/faults.list`` in
+its own copy of ``rtl/`` under ``build/faults/``, builds the benches that the
+list names for it, and runs those runs. A fault is a perl substitution on
+one file, and the list says which runs must judge it. The script fails when
+the unmodified RTL fails any of the named runs, when a change matches
+nothing, when a planted copy does not build, and when a fault leaves every
+one of its runs passing. It writes ``build/faults/report.txt``.
+
+On the fourth-order RTL (the working tree after commit 476573a, which
+brought the model and the cases) the unmodified RTL passed every named run,
+and every fault was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - runs
+     - first failing check
+   * - the far stages take the first digits of the cycle before the previous
+       one
+     - ``bands``, ``modulator``
+     - ``bands``: the codes of catalogue band 0 leave the idle code but
+       follow no start of its case
+   * - ``p4`` cleared only by an apply, not in a cycle whose loop is not open
+     - ``bands``, ``modulator``
+     - ``modulator``: group 35, five groups after the first apply, differs
+       from the model; ``bands`` passes
+   * - real and imaginary parts of far tap 41 (``b_3``, slot 2, source 1)
+       swapped
+     - ``bands``, ``modulator``
+     - ``bands``: catalogue band 0 follows no start of its case
+   * - the lag-four stage adds the product of the imaginary tap and the Q
+       digit instead of subtracting it
+     - ``bands``, ``modulator``
+     - ``bands``: catalogue band 0 follows no start of its case
+   * - staging register 7 loaded from word 8 of the band
+     - ``bands``, ``config`` test ``band``
+     - ``bands``: catalogue band 0 follows no start of its case
+   * - far tap 63 (``b_4``, slot 3, source 3) taken one bit higher in the
+       field vector
+     - ``bands``, ``modulator``
+     - ``bands``: catalogue band 0 follows no start of its case
+   * - the prefetch reads and stages words 0 to 18 only, and the switch
+       completes
+     - ``bands``, ``config`` test ``band``
+     - ``bands``: catalogue band 0 follows no start of its case, because
+       word 19 holds the comb taps
+   * - band ``b`` read from macro address ``16 b + w``
+     - ``bands``, ``config`` test ``store``
+     - ``bands``: catalogue band 1 from store band 1 follows no start of its
+       case (store band 0 is at the same address either way)
+   * - a ``BAND`` request of 6 accepted
+     - ``config`` run, ``config`` test ``band``
+     - ``config``: the request of 6 with a band in force gets OKAY
+
+Each unit test named for a fault failed as well: the modulator unit bench
+at group 32 to 35, the ``band`` test on the loop fields of the first
+switched band, and the ``store`` test on the frequency word of store band 3.
+The script took 39 minutes with four cores, almost all of it in the
+ten builds of the chip testbench. It was seen to fail on a fault that left its runs
+passing: the 19-word prefetch planted in release 1.1's modulator with the
+six-band store, where no loop field lies in word 19.
 
 Hand-off views
 --------------
@@ -868,16 +1104,12 @@ clock-to-output.
      - ``dac_i[0]``, ``dac_i[15]``, ``dac_q[3]``, ``dac_q[12]``
      - ``core_clk``
 
-On release 1.1's views (run record "Release run 1.1", commit bb0bdbf) the
-comparison fails on one arc, the latest clock-to-output at ``hresp``, which
-the model puts 8.5, 10.4 and 11.8 ps below flat timing without derates at
-the slow, typical and fast corner against a limit of 5.0 ps; every other arc
-is within its limit. The table below is release 1.0's. On the views of that
-run's final database (run record "Release run
-1.0"; flow of commit 4d52d64) the model less flat timing with derates comes
-to the following, in ps. Without derates the setup and hold arcs agree to
-0.0 ps at every port and corner, and the latest clock-to-output lies 0.5 to
-3.9 ps below flat timing.
+The table below comes from views written again by ``flow/views.tcl`` from
+release 1.1's final database (commit bb0bdbf) and checked by ``make
+views-check`` (run record "Timing model at hresp"). The model less flat
+timing with derates comes to the following, in ps. Without derates the setup
+and hold arcs agree to 0.0 ps at every port and corner, and the latest
+clock-to-output lies within 0.3 ps of flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -889,69 +1121,66 @@ to the following, in ps. Without derates the setup and hold arcs agree to
      - fast
    * - setup
      - lanes
-     - -7.5 to -5.5
-     - -5.3 to -3.8
-     - -4.1 to -3.1
+     - -7.2 to -5.7
+     - -5.1 to -3.9
+     - -3.9 to -3.2
    * - setup
      - AHB-Lite
-     - -19.5 to -7.2
-     - -14.3 to -5.3
-     - -11.7 to -4.3
+     - -21.1 to -7.4
+     - -15.3 to -5.8
+     - -12.6 to -4.9
    * - setup
      - frame strobe
-     - -25.6
-     - -19.1
-     - -15.7
+     - -23.0
+     - -17.7
+     - -14.9
    * - hold
      - lanes
-     - -7.0 to -5.6
-     - -5.4 to -4.1
-     - -4.3 to -3.2
+     - -6.9 to -5.8
+     - -5.2 to -4.1
+     - -4.0 to -3.3
    * - hold
      - AHB-Lite
-     - -8.1 to -6.1
-     - -6.2 to -4.5
-     - -5.1 to -3.7
+     - -9.4 to -7.5
+     - -7.3 to -5.9
+     - -6.1 to -5.1
    * - hold
      - frame strobe
-     - -17.3
-     - -13.4
-     - -11.2
+     - -14.9
+     - -11.8
+     - -10.0
    * - latest clock-to-output
      - AHB-Lite
-     - -14.9 to -11.8
-     - -11.5 to -8.6
-     - -10.4 to -6.9
+     - -14.3 to -12.1
+     - -10.3 to -8.9
+     - -8.4 to -7.3
    * - latest clock-to-output
      - DAC codes
-     - -19.6 to -17.6
-     - -14.6 to -13.4
-     - -12.0 to -11.1
+     - -20.8 to -18.0
+     - -15.3 to -13.3
+     - -12.3 to -10.9
    * - earliest clock-to-output
      - AHB-Lite
-     - +19.9 to +22.3
-     - +14.0 to +15.6
-     - +10.1 to +11.9
+     - +22.4 to +27.0
+     - +16.4 to +19.9
+     - +12.9 to +15.9
    * - earliest clock-to-output
      - DAC codes
-     - +30.3 to +32.6
-     - +21.7 to +23.7
-     - +17.4 to +18.9
+     - +32.5 to +35.8
+     - +23.4 to +25.7
+     - +18.6 to +20.4
 
 The model carries no derate, because ``write_timing_model`` sets the SDC's
-derates aside. Against flat timing with them it asks up to 26 ps less setup
-and allows up to 17 ps more hold, and its outputs arrive up to 20 ps early.
+derates aside. Against flat timing with them it asks up to 23 ps less setup
+and allows up to 15 ps more hold, and its outputs arrive up to 21 ps early.
 The chip's timing must keep that margin at the block's ports, for example by
 derating the model's arcs as its own cells.
 
 The model has one clock-to-output value for each edge, the latest, and it
-serves hold as well. It lies 4 to 15 ps after flat timing's earliest arrival
-without derates and 10 to 33 ps with them, so a hold check on these outputs
+serves hold as well. It lies 5 to 16 ps after flat timing's earliest arrival
+without derates and 13 to 36 ps with them, so a hold check on these outputs
 in the chip (the DAC serializer, the AHB-Lite fabric) reads that much too
-well. The latest clock-to-output comes out up to 3.9 ps early even without
-derates, because the model's load tables scale the output buffer with the
-load but not the wire from the buffer to the pin. ``hresp``, whose buffer
-sits farthest from its pin, shows the largest difference.
+well.
 
 With ideal clocks, OpenSTA takes the model's clock tree path
 (``max_clock_tree_path``) off its clock-to-output arcs, and ``dac_i[0]``
@@ -962,18 +1191,28 @@ No port meets a macro without a register between them, so no arc of the
 model rests on the macros' typical-only views. The script would mark such a
 figure at slow and fast as an estimate.
 
-``write_timing_model`` also counts a ``set_load`` of the SDC twice in its
-output tables, as it counts a ``set_driving_cell`` into every arc, so
+``write_timing_model`` counts a ``set_driving_cell`` into every arc, so
 ``flow/views.tcl`` writes the model from a copy of ``constraints/func.sdc``
-without either. Written with the load, the latest clock-to-output was 17 to
-20 ps late at slow and 8 to 9 ps late at fast, and the comparison fails on
-it.
+without it. The tool sets the SDC's output loads aside, and its
+clock-to-output tables scale only the output buffer with the load, while
+the wire from the buffer to the pin keeps its unloaded delay. On release
+1.1's database that put the latest clock-to-output at ``hresp``, whose
+buffer reaches its pin over 64 um of M3 (2.2 kohm), 8.5 to 11.8 ps before
+flat timing at the SDC's 10 fF. ``flow/views.tcl`` therefore times every
+point of each clock-to-output table again on the layout: the point's load
+less the pin's own capacitance is set on the port, the derates are left out,
+and the arrival and transition at the port replace the tool's values. The
+pin's own capacitance stays in the model, so a top counts it into the load
+as the layout does. Points below it continue the line through the first two
+timed points. At the pin's own capacitance the tool's delay and the layout's
+must agree within 0.1 ps, or the views stop.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-``tests/cases/views_faults.sh`` links the views into a copy, plants one fault
-in each kind of view and runs the checks at the slow corner. Every fault must
+``tests/cases/views_faults.sh`` links the views into a copy, plants a fault
+in each kind of view (two in the slow model) and runs the checks at the slow
+corner. Every fault must
 be reported and the checks must fail.
 
 .. list-table::
@@ -986,6 +1225,9 @@ be reported and the checks must fail.
    * - the GDS cut after its first megabyte
      - ``gds: FAIL, ... cannot be read``
    * - 20 ps added to the setup arcs of ``rx0_data[0]`` in the slow model
+     - ``model comparison at slow: FAIL``, on that row
+   * - 8 ps taken off the clock-to-output tables of ``hresp`` in the slow
+       model
      - ``model comparison at slow: FAIL``, on that row
    * - no typical SPEF
      - ``netlist, func: FAIL, ... samarkand_dsm_typical.spef cannot be read``

@@ -1,26 +1,26 @@
 module coefficient_store (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
 
-  input  logic         shadow_write,
-  input  logic         shadow_read,
-  input  logic [6:0]   shadow_word,
-  input  logic         shadow_upper,
-  input  logic [31:0]  shadow_write_data,
-  output logic         shadow_done,
-  output logic [31:0]  shadow_read_data,
-  output logic         shadow_complete,
+  input  logic          shadow_write,
+  input  logic          shadow_read,
+  input  logic [6:0]    shadow_word,
+  input  logic          shadow_upper,
+  input  logic [31:0]   shadow_write_data,
+  output logic          shadow_done,
+  output logic [31:0]   shadow_read_data,
+  output logic          shadow_complete,
 
-  input  logic         swap,
-  output logic         copying,
-  output logic         active_macro,
+  input  logic          swap,
+  output logic          copying,
+  output logic          active_macro,
 
-  input  logic         prefetch,
-  input  logic [3:0]   prefetch_band,
-  output logic         prefetch_done,
-  output logic [31:0]  staged_frequency,
-  output logic [447:0] staged_fields
+  input  logic          prefetch,
+  input  logic [2:0]    prefetch_band,
+  output logic          prefetch_done,
+  output logic [31:0]   staged_frequency,
+  output logic [1179:0] staged_fields
 );
 
   // macro commands, registered ahead of the macro pins
@@ -51,8 +51,8 @@ module coefficient_store (
   logic       copy_reading;
   logic [6:0] copy_address;
   logic       prefetch_reading;
-  logic [3:0] prefetch_band_held;
-  logic [2:0] prefetch_word;
+  logic [6:0] prefetch_address;
+  logic [4:0] prefetch_word;
 
   // what each read in flight returns: stage one is the command cycle,
   // stage two the cycle in which the macro output holds the word
@@ -61,11 +61,13 @@ module coefficient_store (
   logic       first_read;
   logic       first_upper;
   logic [6:0] first_address;
+  logic [4:0] first_word;
   logic       second_copy;
   logic       second_prefetch;
   logic       second_read;
   logic       second_upper;
   logic [6:0] second_address;
+  logic [4:0] second_word;
 
   // port arbitration
   logic        prefetch_issue;
@@ -84,7 +86,7 @@ module coefficient_store (
   assign prefetch_issue = prefetch_reading;
   assign copy_issue = copy_reading && !prefetch_reading;
   assign active_enable = prefetch_issue || copy_issue;
-  assign active_address = prefetch_issue ? {prefetch_band_held, prefetch_word} : copy_address;
+  assign active_address = prefetch_issue ? prefetch_address : copy_address;
 
   assign copy_write = second_copy;
   assign shadow_word_write = shadow_write && shadow_upper;
@@ -136,7 +138,7 @@ module coefficient_store (
 
   assign copying = copy_reading || first_copy || second_copy;
 
-  // band prefetch
+  // band prefetch, word w of band b at address 20 b + w
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_reading <= 1'b0;
@@ -145,8 +147,8 @@ module coefficient_store (
       prefetch_reading <= 1'b1;
       prefetch_word <= '0;
     end else if (prefetch_issue) begin
-      prefetch_word <= prefetch_word + 3'd1;
-      if (prefetch_word == 3'd7) begin
+      prefetch_word <= prefetch_word + 5'd1;
+      if (prefetch_word == 5'd19) begin
         prefetch_reading <= 1'b0;
       end
     end
@@ -154,7 +156,9 @@ module coefficient_store (
 
   always_ff @(posedge clk) begin
     if (prefetch) begin
-      prefetch_band_held <= prefetch_band;
+      prefetch_address <= {prefetch_band, 4'b0000} + {2'b00, prefetch_band, 2'b00};
+    end else if (prefetch_issue) begin
+      prefetch_address <= prefetch_address + 7'd1;
     end
   end
 
@@ -180,8 +184,10 @@ module coefficient_store (
   always_ff @(posedge clk) begin
     first_address <= active_address;
     first_upper <= shadow_upper;
+    first_word <= prefetch_word;
     second_address <= first_address;
     second_upper <= first_upper;
+    second_word <= first_word;
   end
 
   // shadow accesses
@@ -220,12 +226,12 @@ module coefficient_store (
     end
   end
 
-  // staging registers, one gated clock per word
-  logic [7:0] stage_load;
-  logic [7:0] staging_clock;
+  // staging registers, one gated clock per word; the reserved bits of word 19 have none
+  logic [19:0] stage_load;
+  logic [19:0] staging_clock;
 
-  for (genvar word = 0; word < 8; word++) begin : g_stage
-    assign stage_load[word] = second_prefetch && second_address[2:0] == 3'(word);
+  for (genvar word = 0; word < 20; word++) begin : g_stage
+    assign stage_load[word] = second_prefetch && second_word == 5'(word);
 
     clock_gate u_gate (
       .clk      (clk),
@@ -239,21 +245,23 @@ module coefficient_store (
     staged_frequency <= active_read_data[31:0];
   end
 
-  for (genvar word = 1; word < 8; word++) begin : g_field
-    logic [63:0] staging;
+  for (genvar word = 1; word < 20; word++) begin : g_field
+    localparam int Bits = (word < 19) ? 64 : 1180 - 18 * 64;
+
+    logic [Bits-1:0] staging;
 
     always_ff @(posedge staging_clock[word]) begin
-      staging <= active_read_data;
+      staging <= active_read_data[Bits-1:0];
     end
 
-    assign staged_fields[(word - 1) * 64 +: 64] = staging;
+    assign staged_fields[(word - 1) * 64 +: Bits] = staging;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_done <= 1'b0;
     end else begin
-      prefetch_done <= stage_load[7];
+      prefetch_done <= stage_load[19];
     end
   end
 

@@ -1,35 +1,35 @@
 module core_config (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
 
-  input  logic         access_request,
-  input  logic         access_write,
-  input  logic [15:0]  access_address,
-  input  logic [31:0]  access_write_data,
-  output logic         access_done,
-  output logic         access_error,
-  output logic [31:0]  access_read_data,
+  input  logic          access_request,
+  input  logic          access_write,
+  input  logic [15:0]   access_address,
+  input  logic [31:0]   access_write_data,
+  output logic          access_done,
+  output logic          access_error,
+  output logic [31:0]   access_read_data,
 
-  output logic [7:0]   release_point,
-  output logic         nco_run,
+  output logic [7:0]    release_point,
+  output logic          nco_run,
 
-  output logic         table_write,
-  output logic         table_read,
-  output logic [2:0]   table_copy,
-  output logic [7:0]   table_address,
-  output logic [31:0]  table_write_data,
-  input  logic         table_done,
-  input  logic [31:0]  table_read_data,
+  output logic          table_write,
+  output logic          table_read,
+  output logic [2:0]    table_copy,
+  output logic [7:0]    table_address,
+  output logic [31:0]   table_write_data,
+  input  logic          table_done,
+  input  logic [31:0]   table_read_data,
 
-  input  logic [7:0]   multiframe_count,
-  input  logic         multiframe_boundary,
-  output logic [31:0]  nco_frequency,
-  output logic [447:0] loop_fields,
-  output logic         loop_fields_apply,
-  output logic         store_valid,
-  output logic         band_in_force,
-  output logic         store_busy
+  input  logic [7:0]    multiframe_count,
+  input  logic          multiframe_boundary,
+  output logic [31:0]   nco_frequency,
+  output logic [1179:0] loop_fields,
+  output logic          loop_fields_apply,
+  output logic          store_valid,
+  output logic          band_in_force,
+  output logic          store_busy
 );
 
   localparam logic [7:0] ReleaseReset = 8'h60;
@@ -58,19 +58,19 @@ module core_config (
   } switch_state_t;
 
   // coefficient store
-  logic        shadow_write;
-  logic        shadow_read;
-  logic        shadow_done;
-  logic [31:0] shadow_read_data;
-  logic        shadow_complete;
-  logic        swap;
-  logic        copying;
-  logic        active_macro;
-  logic        prefetch;
-  logic        prefetch_done;
-  logic [31:0] staged_frequency;
-  logic [447:0] staged_fields;
-  logic [3:0]  prefetch_band;
+  logic          shadow_write;
+  logic          shadow_read;
+  logic          shadow_done;
+  logic [31:0]   shadow_read_data;
+  logic          shadow_complete;
+  logic          swap;
+  logic          copying;
+  logic          active_macro;
+  logic          prefetch;
+  logic          prefetch_done;
+  logic [31:0]   staged_frequency;
+  logic [1179:0] staged_fields;
+  logic [2:0]    prefetch_band;
 
   coefficient_store u_store (
     .clk              (clk),
@@ -123,11 +123,11 @@ module core_config (
 
   // band switch state
   switch_state_t switch_state;
-  logic [3:0]    band_request;
-  logic [3:0]    active_band;
-  logic [3:0]    pending_band;
+  logic [2:0]    band_request;
+  logic [2:0]    active_band;
+  logic [2:0]    pending_band;
   logic          queued;
-  logic [3:0]    queued_band;
+  logic [2:0]    queued_band;
   logic          fields_valid;
   logic [6:0]    apply_delay;
   logic          switch_pending;
@@ -136,6 +136,8 @@ module core_config (
 
   // register writes and swap requests from the access in execution
   logic execute;
+  logic band_access;
+  logic band_refused;
   logic band_write;
   logic store_write;
   logic swap_request;
@@ -145,7 +147,10 @@ module core_config (
   logic apply;
 
   assign execute = access_state == AccessExecute;
-  assign band_write = execute && access_write && target == TargetBand;
+  // a request past the six band sets gets ERROR and changes nothing
+  assign band_access = execute && access_write && target == TargetBand;
+  assign band_refused = band_access && access_write_data[3:0] > 4'd5;
+  assign band_write = band_access && !band_refused;
   assign store_write = execute && access_write && target == TargetStore && !store_wait;
   assign swap_request = store_write && access_write_data[0];
   assign swap_refused = swap_request && !store_valid && !shadow_complete;
@@ -276,7 +281,10 @@ module core_config (
         case (target)
           TargetRelease: access_read_data <= {24'd0, release_point};
           TargetNco:     access_read_data <= {31'd0, nco_run};
-          TargetBand:    access_read_data <= {23'd0, switch_pending, active_band, band_request};
+          TargetBand: begin
+            access_read_data <= {23'd0, switch_pending, 1'b0, active_band, 1'b0, band_request};
+            access_error <= band_refused;
+          end
           TargetStore: begin
             access_read_data <= {29'd0, active_macro, store_valid, 1'b0};
             access_error <= swap_refused;
@@ -309,13 +317,13 @@ module core_config (
   // band switch: a request waits for a multiframe boundary, prefetches
   // during that multiframe and is applied at the next boundary
   logic       queue_next;
-  logic [3:0] queue_band_next;
+  logic [2:0] queue_band_next;
   logic       prefetch_start;
   logic       boundary_next;
 
   assign queue_next = band_write && switch_state != SwitchIdle && switch_state != SwitchWaiting
                       || queued;
-  assign queue_band_next = band_write ? access_write_data[3:0] : queued_band;
+  assign queue_band_next = band_write ? access_write_data[2:0] : queued_band;
   assign boundary_next = multiframe_count == 8'd255;
   assign apply = switch_state == SwitchReady && boundary_next;
 
@@ -324,7 +332,7 @@ module core_config (
   assign prefetch_start = switch_state == SwitchWaiting && multiframe_boundary && store_valid
                           && apply_delay == '0;
   assign prefetch = prefetch_start;
-  assign prefetch_band = band_write ? access_write_data[3:0] : pending_band;
+  assign prefetch_band = band_write ? access_write_data[2:0] : pending_band;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,20 +343,20 @@ module core_config (
       pending_band <= '0;
     end else begin
       if (band_write) begin
-        band_request <= access_write_data[3:0];
+        band_request <= access_write_data[2:0];
       end
 
       case (switch_state)
         SwitchIdle: begin
           if (band_write) begin
-            pending_band <= access_write_data[3:0];
+            pending_band <= access_write_data[2:0];
             switch_state <= SwitchWaiting;
           end
         end
 
         SwitchWaiting: begin
           if (band_write) begin
-            pending_band <= access_write_data[3:0];
+            pending_band <= access_write_data[2:0];
           end
           if (prefetch_start) begin
             switch_state <= SwitchPrefetch;

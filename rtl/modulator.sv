@@ -5,7 +5,7 @@ module modulator (
   input  logic             in_valid,
   input  logic [3:0][15:0] in_i,
   input  logic [3:0][15:0] in_q,
-  input  logic [447:0]     fields_next,
+  input  logic [1179:0]    fields_next,
   input  logic             fields_apply,
   output logic [15:0]      dac_i,
   output logic [15:0]      dac_q
@@ -65,16 +65,20 @@ module modulator (
   end
 
   // band fields on a gated clock
-  logic [3:0][3:0][8:0]  near_real;
-  logic [3:0][3:0][8:0]  near_imag;
-  logic [3:0][3:0][10:0] near_real_triple;
-  logic [3:0][3:0][10:0] near_imag_triple;
-  logic [6:0][8:0]       far_real;
-  logic [6:0][8:0]       far_imag;
-  logic [6:0]            comb_real;
-  logic [6:0]            comb_imag;
-  logic                  band_applied;
-  logic                  fields_clock;
+  logic [3:0][3:0][8:0]       near_real;
+  logic [3:0][3:0][8:0]       near_imag;
+  logic [3:0][3:0][10:0]      near_real_triple;
+  logic [3:0][3:0][10:0]      near_imag_triple;
+  logic [2:0][3:0][3:0][8:0]  far_real;
+  logic [2:0][3:0][3:0][8:0]  far_imag;
+  logic [2:0][3:0][3:0][10:0] far_real_triple;
+  logic [2:0][3:0][3:0][10:0] far_imag_triple;
+  logic [6:0]                 comb_real;
+  logic [6:0]                 comb_imag;
+  logic [6:0]                 far_comb_real;
+  logic [6:0]                 far_comb_imag;
+  logic                       band_applied;
+  logic                       fields_clock;
 
   clock_gate u_fields_gate (
     .clk      (clk),
@@ -103,18 +107,33 @@ module modulator (
     end
   end
 
-  for (genvar tap = 0; tap < 7; tap++) begin : g_far_field
-    localparam int Offset = 18 * (16 + tap);
+  // far taps b_2, b_3 and b_4 by stage, with their triples for the same reason
+  for (genvar stage = 0; stage < 3; stage++) begin : g_far_field
+    for (genvar slot = 0; slot < 4; slot++) begin : g_destination
+      for (genvar source = 0; source < 4; source++) begin : g_source
+        localparam int Offset = 18 * (16 + 16 * stage + 4 * slot + source);
 
-    always_ff @(posedge fields_clock) begin
-      far_real[tap] <= fields_next[Offset +: 9];
-      far_imag[tap] <= fields_next[Offset + 9 +: 9];
+        logic signed [10:0] tap_real;
+        logic signed [10:0] tap_imag;
+
+        assign tap_real = 11'($signed(fields_next[Offset +: 9]));
+        assign tap_imag = 11'($signed(fields_next[Offset + 9 +: 9]));
+
+        always_ff @(posedge fields_clock) begin
+          far_real[stage][slot][source]        <= fields_next[Offset +: 9];
+          far_imag[stage][slot][source]        <= fields_next[Offset + 9 +: 9];
+          far_real_triple[stage][slot][source] <= tap_real + (tap_real <<< 1);
+          far_imag_triple[stage][slot][source] <= tap_imag + (tap_imag <<< 1);
+        end
+      end
     end
   end
 
   always_ff @(posedge fields_clock) begin
-    comb_real <= fields_next[414 +: 7];
-    comb_imag <= fields_next[421 +: 7];
+    comb_real     <= fields_next[1152 +: 7];
+    comb_imag     <= fields_next[1159 +: 7];
+    far_comb_real <= fields_next[1166 +: 7];
+    far_comb_imag <= fields_next[1173 +: 7];
   end
 
   always_ff @(posedge clk) begin
@@ -126,22 +145,39 @@ module modulator (
   end
 
   // quantizers and far terms
-  logic             loop_open;
-  logic [3:0][9:0]  new_digits_i;
-  logic [3:0][9:0]  new_digits_q;
-  logic [3:0]       digits_open;
-  logic [3:0][9:0]  held_digits_i;
-  logic [3:0][9:0]  held_digits_q;
-  logic [3:0]       far_sign_i;
-  logic [3:0]       far_sign_q;
-  logic [3:0][4:1]  far_magnitude_i;
-  logic [3:0][4:1]  far_magnitude_q;
-  logic [3:0][13:0] far_i;
-  logic [3:0][13:0] far_q;
-  logic [3:0][13:0] next_far_i;
-  logic [3:0][13:0] next_far_q;
-  logic [3:0][12:0] level_i;
-  logic [3:0][12:0] level_q;
+  logic                  loop_open;
+  logic                  far_open;
+  logic                  far_clear;
+  logic [3:0][9:0]       new_digits_i;
+  logic [3:0][9:0]       new_digits_q;
+  logic [3:0][5:0]       new_seconds_i;
+  logic [3:0][5:0]       new_seconds_q;
+  logic [3:0][9:0]       held_digits_i;
+  logic [3:0][9:0]       held_digits_q;
+  logic [3:0][5:0]       held_seconds_i;
+  logic [3:0][5:0]       held_seconds_q;
+  logic [3:0]            far_sign_i;
+  logic [3:0]            far_sign_q;
+  logic [3:0][4:1]       far_magnitude_i;
+  logic [3:0][4:1]       far_magnitude_q;
+  logic [3:0]            far_second_sign_i;
+  logic [3:0]            far_second_sign_q;
+  logic [3:0][2:1]       far_second_magnitude_i;
+  logic [3:0][2:1]       far_second_magnitude_q;
+  logic [3:0][1:0][16:0] far_i;
+  logic [3:0][1:0][16:0] far_q;
+  logic [3:0][1:0][16:0] next_far_i;
+  logic [3:0][1:0][16:0] next_far_q;
+  logic [3:0][1:0][15:0] p3_i;
+  logic [3:0][1:0][15:0] p3_q;
+  logic [3:0][1:0][15:0] next_p3_i;
+  logic [3:0][1:0][15:0] next_p3_q;
+  logic [3:0][1:0][14:0] p4_i;
+  logic [3:0][1:0][14:0] p4_q;
+  logic [3:0][1:0][14:0] next_p4_i;
+  logic [3:0][1:0][14:0] next_p4_q;
+  logic [3:0][14:0]      level_i;
+  logic [3:0][14:0]      level_q;
 
   // feedback held at zero before the first band and after an invalid group
   assign loop_open = loop_valid && band_applied;
@@ -167,55 +203,137 @@ module modulator (
       .level_i         (level_i[slot]),
       .level_q         (level_q[slot]),
       .new_digit_i     (new_digits_i[slot]),
-      .new_digit_q     (new_digits_q[slot])
+      .new_digit_q     (new_digits_q[slot]),
+      .new_second_i    (new_seconds_i[slot]),
+      .new_second_q    (new_seconds_q[slot])
     );
   end
 
-  // far digit copy; the mask register is held once per slot, so that each copy drives
-  // the ten AND gates of one slot's far digits, each copy a register of its own
-  for (genvar slot = 0; slot < 4; slot++) begin : g_far_open
-    (* keep *)
-    always_ff @(posedge clk) begin
-      digits_open[slot] <= loop_open;
-    end
-  end
-
+  // far digit copy, the fifth register on each digit line and the only one of the far
+  // stages, buffered out to the 96 products of each source. It is not masked: a far stage
+  // whose digits come from a cycle with the loop closed also has cleared operands, so its
+  // sum is taken as zero through the clear below
   always_ff @(posedge clk) begin
-    held_digits_i <= new_digits_i;
-    held_digits_q <= new_digits_q;
+    held_digits_i  <= new_digits_i;
+    held_digits_q  <= new_digits_q;
+    held_seconds_i <= new_seconds_i;
+    held_seconds_q <= new_seconds_q;
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_far_digit
-    assign far_sign_i[slot]      = held_digits_i[slot][9] && digits_open[slot];
-    assign far_sign_q[slot]      = held_digits_q[slot][9] && digits_open[slot];
-    assign far_magnitude_i[slot] = (held_digits_i[slot][7:4] | held_digits_i[slot][3:0]) & {4{digits_open[slot]}};
-    assign far_magnitude_q[slot] = (held_digits_q[slot][7:4] | held_digits_q[slot][3:0]) & {4{digits_open[slot]}};
+    assign far_sign_i[slot]             = held_digits_i[slot][9];
+    assign far_sign_q[slot]             = held_digits_q[slot][9];
+    assign far_magnitude_i[slot]        = held_digits_i[slot][7:4] | held_digits_i[slot][3:0];
+    assign far_magnitude_q[slot]        = held_digits_q[slot][7:4] | held_digits_q[slot][3:0];
+    assign far_second_sign_i[slot]      = held_seconds_i[slot][5];
+    assign far_second_sign_q[slot]      = held_seconds_q[slot][5];
+    assign far_second_magnitude_i[slot] = held_seconds_i[slot][3:2] | held_seconds_i[slot][1:0];
+    assign far_second_magnitude_q[slot] = held_seconds_q[slot][3:2] | held_seconds_q[slot][1:0];
   end
 
-  modulator_far u_far (
-    .digit_sign_i     (far_sign_i),
-    .digit_sign_q     (far_sign_q),
-    .digit_magnitude_i(far_magnitude_i),
-    .digit_magnitude_q(far_magnitude_q),
-    .far_real         (far_real),
-    .far_imag         (far_imag),
-    .far_i            (next_far_i),
-    .far_q            (next_far_q)
+  // far stages in transposed form, each sum kept as two rows with an offset: p4 from b_4,
+  // p3 from b_3 and p4, far from b_2, k_2 and p3
+  modulator_far #(.Lag(4)) u_far_lag4 (
+    .digit_sign_i      (far_sign_i),
+    .digit_sign_q      (far_sign_q),
+    .digit_magnitude_i (far_magnitude_i),
+    .digit_magnitude_q (far_magnitude_q),
+    .second_sign_i     ('0),
+    .second_sign_q     ('0),
+    .second_magnitude_i('0),
+    .second_magnitude_q('0),
+    .tap_real          (far_real[2]),
+    .tap_imag          (far_imag[2]),
+    .triple_real       (far_real_triple[2]),
+    .triple_imag       (far_imag_triple[2]),
+    .comb_real         ('0),
+    .comb_imag         ('0),
+    .operand_i         ('0),
+    .operand_q         ('0),
+    .sum_i             (next_p4_i),
+    .sum_q             (next_p4_q)
   );
 
+  modulator_far #(.Lag(3)) u_far_lag3 (
+    .digit_sign_i      (far_sign_i),
+    .digit_sign_q      (far_sign_q),
+    .digit_magnitude_i (far_magnitude_i),
+    .digit_magnitude_q (far_magnitude_q),
+    .second_sign_i     ('0),
+    .second_sign_q     ('0),
+    .second_magnitude_i('0),
+    .second_magnitude_q('0),
+    .tap_real          (far_real[1]),
+    .tap_imag          (far_imag[1]),
+    .triple_real       (far_real_triple[1]),
+    .triple_imag       (far_imag_triple[1]),
+    .comb_real         ('0),
+    .comb_imag         ('0),
+    .operand_i         (p4_i),
+    .operand_q         (p4_q),
+    .sum_i             (next_p3_i),
+    .sum_q             (next_p3_q)
+  );
+
+  modulator_far #(.Lag(2)) u_far_lag2 (
+    .digit_sign_i      (far_sign_i),
+    .digit_sign_q      (far_sign_q),
+    .digit_magnitude_i (far_magnitude_i),
+    .digit_magnitude_q (far_magnitude_q),
+    .second_sign_i     (far_second_sign_i),
+    .second_sign_q     (far_second_sign_q),
+    .second_magnitude_i(far_second_magnitude_i),
+    .second_magnitude_q(far_second_magnitude_q),
+    .tap_real          (far_real[0]),
+    .tap_imag          (far_imag[0]),
+    .triple_real       (far_real_triple[0]),
+    .triple_imag       (far_imag_triple[0]),
+    .comb_real         (far_comb_real),
+    .comb_imag         (far_comb_imag),
+    .operand_i         (p3_i),
+    .operand_q         (p3_q),
+    .sum_i             (next_far_i),
+    .sum_q             (next_far_q)
+  );
+
+  // the apply cycle clears the far part too, so that no product of the old band's
+  // taps reaches a group of the new band; the digits are kept
   always_ff @(posedge clk) begin
-    if (loop_open) begin
+    if (!rst_n) begin
+      far_open <= 1'b0;
+    end else begin
+      far_open <= loop_open;
+    end
+  end
+
+  assign far_clear = !loop_open || !far_open || fields_apply;
+
+  // a cleared sum is its offset alone
+  localparam logic [1:0][16:0] FarZero = {17'd0, 17'd49664};
+  localparam logic [1:0][15:0] P3Zero  = {16'd0, 16'd32768};
+  localparam logic [1:0][14:0] P4Zero  = {15'd0, 15'd16384};
+
+  always_ff @(posedge clk) begin
+    if (far_clear) begin
+      far_i <= {4{FarZero}};
+      far_q <= {4{FarZero}};
+      p3_i  <= {4{P3Zero}};
+      p3_q  <= {4{P3Zero}};
+      p4_i  <= {4{P4Zero}};
+      p4_q  <= {4{P4Zero}};
+    end else begin
       far_i <= next_far_i;
       far_q <= next_far_q;
-    end else begin
-      far_i <= '0;
-      far_q <= '0;
+      p3_i  <= next_p3_i;
+      p3_q  <= next_p3_q;
+      p4_i  <= next_p4_i;
+      p4_q  <= next_p4_q;
     end
   end
 
   // code pipeline
-  logic [3:0][12:0] levels_i;
-  logic [3:0][12:0] levels_q;
+  logic [3:0][14:0] levels_i;
+  logic [3:0][14:0] levels_q;
   logic [2:0][31:0] codes;
   logic [3:0]       codes_valid;
   logic [31:0]      saturated;
@@ -254,13 +372,13 @@ module modulator (
     end
   end
 
-  function automatic logic [3:0] modulator_saturate(input logic [12:0] rows);
-    logic [5:0] level;
+  function automatic logic [3:0] modulator_saturate(input logic [14:0] rows);
+    logic [6:0] level;
 
-    level = rows[12:7] + rows[6:1] + 6'(rows[0]);
-    if ($signed(level) > 6'sd7) begin
+    level = rows[14:8] + rows[7:1] + 7'(rows[0]);
+    if ($signed(level) > 7'sd7) begin
       return 4'b0111;
-    end else if ($signed(level) < -6'sd8) begin
+    end else if ($signed(level) < -7'sd8) begin
       return 4'b1000;
     end
     return level[3:0];

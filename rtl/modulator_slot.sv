@@ -5,8 +5,8 @@ module modulator_slot (
   input  logic [15:0]      sample_q,
   input  logic             carry_i,
   input  logic             carry_q,
-  input  logic [13:0]      far_i,
-  input  logic [13:0]      far_q,
+  input  logic [1:0][16:0] far_i,
+  input  logic [1:0][16:0] far_q,
   input  logic [3:0][9:0]  new_digits_i,
   input  logic [3:0][9:0]  new_digits_q,
   input  logic [3:0][8:0]  near_real,
@@ -15,10 +15,12 @@ module modulator_slot (
   input  logic [3:0][10:0] near_imag_triple,
   input  logic [6:0]       comb_real,
   input  logic [6:0]       comb_imag,
-  output logic [12:0]      level_i,
-  output logic [12:0]      level_q,
+  output logic [14:0]      level_i,
+  output logic [14:0]      level_q,
   output logic [9:0]       new_digit_i,
-  output logic [9:0]       new_digit_q
+  output logic [9:0]       new_digit_q,
+  output logic [5:0]       new_second_i,
+  output logic [5:0]       new_second_q
 );
 
   // a first digit is {minus, plus, -4..-1 one-hot, 4..1 one-hot}, a second digit the same
@@ -38,8 +40,6 @@ module modulator_slot (
   logic [3:0][9:0] held_digits_q;
   logic [5:0]      held_second_i;
   logic [5:0]      held_second_q;
-  logic [5:0]      new_second_i;
-  logic [5:0]      new_second_q;
 
   // each copy is a register of its own, kept apart through synthesis
   for (genvar source = 0; source < 4; source++) begin : g_open
@@ -85,6 +85,7 @@ module modulator_slot (
 
   localparam int NearWidth = 12;
   localparam int CombWidth = 9;
+  localparam int SumWidth  = 17;
 
   // near terms: real by I, minus imaginary by Q, real by Q, imaginary by I
   logic [3:0][3:0][NearWidth-1:0] near_term;
@@ -131,9 +132,10 @@ module modulator_slot (
   assign comb_carry[2] = second_q[4];
   assign comb_carry[3] = second_i[4];
 
-  // operands in offset binary, offsets and the half step folded into one constant
-  localparam int Offsets = 4096 + 8192 + 8 * 2048 + 2 * 256;
-  localparam logic [15:0] Constant = 16'(512 - Offsets);
+  // operands in offset binary, offsets and the half step folded into one constant; the far
+  // term arrives as two rows whose sum carries an offset of 49664
+  localparam int Offsets = 4096 + 49664 + 8 * 2048 + 2 * 256;
+  localparam logic [SumWidth-1:0] Constant = SumWidth'(512 - Offsets);
 
   logic [3:0] carries_i;
   logic [3:0] carries_q;
@@ -145,31 +147,33 @@ module modulator_slot (
                    + 4'(near_carry[0][3]) + 4'(near_carry[1][3]) + 4'(near_carry[2][3]) + 4'(near_carry[3][3])
                    + 4'(comb_carry[2]) + 4'(comb_carry[3]) + 4'(carry_q);
 
-  logic [12:0][15:0] operand_i;
-  logic [12:0][15:0] operand_q;
+  logic [13:0][SumWidth-1:0] operand_i;
+  logic [13:0][SumWidth-1:0] operand_q;
 
-  assign operand_i[0]  = 16'({~sample_i[15], sample_i[14:3]}) + Constant;
-  assign operand_i[1]  = 16'({~far_i[13], far_i[12:0]});
-  assign operand_i[2]  = 16'(carries_i);
-  assign operand_q[0]  = 16'({~sample_q[15], sample_q[14:3]}) + Constant;
-  assign operand_q[1]  = 16'({~far_q[13], far_q[12:0]});
-  assign operand_q[2]  = 16'(carries_q);
+  assign operand_i[0]  = SumWidth'({~sample_i[15], sample_i[14:3]});
+  assign operand_i[1]  = far_i[0];
+  assign operand_i[2]  = SumWidth'(carries_i);
+  assign operand_q[0]  = SumWidth'({~sample_q[15], sample_q[14:3]});
+  assign operand_q[1]  = far_q[0];
+  assign operand_q[2]  = SumWidth'(carries_q);
 
   for (genvar source = 0; source < 4; source++) begin : g_operand
-    assign operand_i[3 + source] = 16'({~near_term[source][0][11], near_term[source][0][10:0]});
-    assign operand_i[7 + source] = 16'({~near_term[source][1][11], near_term[source][1][10:0]});
-    assign operand_q[3 + source] = 16'({~near_term[source][2][11], near_term[source][2][10:0]});
-    assign operand_q[7 + source] = 16'({~near_term[source][3][11], near_term[source][3][10:0]});
+    assign operand_i[3 + source] = SumWidth'({~near_term[source][0][11], near_term[source][0][10:0]});
+    assign operand_i[7 + source] = SumWidth'({~near_term[source][1][11], near_term[source][1][10:0]});
+    assign operand_q[3 + source] = SumWidth'({~near_term[source][2][11], near_term[source][2][10:0]});
+    assign operand_q[7 + source] = SumWidth'({~near_term[source][3][11], near_term[source][3][10:0]});
   end
 
-  assign operand_i[11] = 16'({~comb_term[0][8], comb_term[0][7:0]});
-  assign operand_i[12] = 16'({~comb_term[1][8], comb_term[1][7:0]});
-  assign operand_q[11] = 16'({~comb_term[2][8], comb_term[2][7:0]});
-  assign operand_q[12] = 16'({~comb_term[3][8], comb_term[3][7:0]});
+  assign operand_i[11] = SumWidth'({~comb_term[0][8], comb_term[0][7:0]});
+  assign operand_i[12] = SumWidth'({~comb_term[1][8], comb_term[1][7:0]});
+  assign operand_q[11] = SumWidth'({~comb_term[2][8], comb_term[2][7:0]});
+  assign operand_q[12] = SumWidth'({~comb_term[3][8], comb_term[3][7:0]});
+  assign operand_i[13] = far_i[1];
+  assign operand_q[13] = far_q[1];
 
   // fraction added out, code level left in carry-save form
-  logic [1:0][15:0] rows_i;
-  logic [1:0][15:0] rows_q;
+  logic [1:0][SumWidth-1:0] rows_i;
+  logic [1:0][SumWidth-1:0] rows_q;
   logic [10:0]      fraction_i;
   logic [10:0]      fraction_q;
 
@@ -177,8 +181,8 @@ module modulator_slot (
   assign rows_q     = modulator_compress(operand_q);
   assign fraction_i = 11'(rows_i[0][9:0]) + 11'(rows_i[1][9:0]);
   assign fraction_q = 11'(rows_q[0][9:0]) + 11'(rows_q[1][9:0]);
-  assign level_i    = {rows_i[0][15:10], rows_i[1][15:10], fraction_i[10]};
-  assign level_q    = {rows_q[0][15:10], rows_q[1][15:10], fraction_q[10]};
+  assign level_i    = {rows_i[0][SumWidth-1:10], rows_i[1][SumWidth-1:10], fraction_i[10]};
+  assign level_q    = {rows_q[0][SumWidth-1:10], rows_q[1][SumWidth-1:10], fraction_q[10]};
 
   assign {new_digit_i, new_second_i} = modulator_digits(fraction_i[9:0]);
   assign {new_digit_q, new_second_q} = modulator_digits(fraction_q[9:0]);
@@ -230,23 +234,27 @@ module modulator_slot (
     return {first, second};
   endfunction
 
-  // counter tree; the register operands meet a comb term and then the carry count, so every
-  // term sees five levels
-  function automatic logic [1:0][15:0] modulator_count(input logic [15:0] a,
-                                                        input logic [15:0] b,
-                                                        input logic [15:0] c);
+  // counter tree; the three register operands and the constant are counted first, then meet
+  // a comb term and the carry count, so every term of the digits sees five levels
+  function automatic logic [1:0][SumWidth-1:0] modulator_count(input logic [SumWidth-1:0] a,
+                                                              input logic [SumWidth-1:0] b,
+                                                              input logic [SumWidth-1:0] c);
     modulator_count[0] = a ^ b ^ c;
     modulator_count[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic logic [1:0][15:0] modulator_compress(input logic [12:0][15:0] operand);
-    logic [1:0][15:0] early;
-    logic [7:0][15:0] first;
-    logic [5:0][15:0] second;
-    logic [3:0][15:0] third;
-    logic [2:0][15:0] fourth;
+  function automatic logic [1:0][SumWidth-1:0] modulator_compress(input logic [13:0][SumWidth-1:0] operand);
+    logic [1:0][SumWidth-1:0] registered;
+    logic [1:0][SumWidth-1:0] constant;
+    logic [1:0][SumWidth-1:0] early;
+    logic [7:0][SumWidth-1:0] first;
+    logic [5:0][SumWidth-1:0] second;
+    logic [3:0][SumWidth-1:0] third;
+    logic [2:0][SumWidth-1:0] fourth;
 
-    early        = modulator_count(operand[0], operand[1], operand[11]);
+    registered   = modulator_count(operand[0], operand[1], operand[13]);
+    constant     = modulator_count(registered[0], registered[1], Constant);
+    early        = modulator_count(constant[0], constant[1], operand[11]);
     first[1:0]   = modulator_count(operand[3], operand[4], operand[5]);
     first[3:2]   = modulator_count(operand[6], operand[7], operand[8]);
     first[5:4]   = modulator_count(operand[9], operand[10], operand[12]);

@@ -204,22 +204,22 @@ module samarkand_dsm (
   );
 
   // core registers, coefficient store and band control
-  logic [7:0]   release_point;
-  logic         nco_run;
-  logic         table_write;
-  logic         table_read;
-  logic [2:0]   table_copy;
-  logic [7:0]   table_address;
-  logic [31:0]  table_write_data;
-  logic         table_done;
-  logic [31:0]  table_read_data;
-  logic [7:0]   multiframe_count;
-  logic         multiframe_boundary;
-  logic [31:0]  nco_frequency;
-  logic         loop_fields_apply;
-  logic         band_in_force;
-  logic         release_allowed;
-  logic [447:0] loop_fields_next;
+  logic [7:0]    release_point;
+  logic          nco_run;
+  logic          table_write;
+  logic          table_read;
+  logic [2:0]    table_copy;
+  logic [7:0]    table_address;
+  logic [31:0]   table_write_data;
+  logic          table_done;
+  logic [31:0]   table_read_data;
+  logic [7:0]    multiframe_count;
+  logic          multiframe_boundary;
+  logic [31:0]   nco_frequency;
+  logic          loop_fields_apply;
+  logic          band_in_force;
+  logic          release_allowed;
+  logic [1179:0] loop_fields_next;
 
   core_config u_config (
     .clk                (core_clk),

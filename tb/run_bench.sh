@@ -3,16 +3,19 @@
 # a pass only for a last line of BENCH PASS with no BENCH FAIL, error or crash.
 #   tb/run_bench.sh                 every run
 #   tb/run_bench.sh config window   the runs whose names start with these words
+#   BENCH_RTL=dir BENCH_OUT=dir     design files from dir instead of rtl/, build in another folder
+#   BENCH_PLUSARGS=...              more plusargs for every run, ahead of +period_ns
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/testbench/bench
+rtl_dir=${BENCH_RTL:-rtl}
+out=${BENCH_OUT:-build/testbench/bench}
 mkdir -p "$out"
 
 # design files, bench files and runs as design.json lists them
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s#^rtl/#$rtl_dir/#")
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -58,7 +61,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --Mdir "$out/obj" --top-module samarkand_dsm_tb -o bench \
-  -Irtl "${packages[@]}" "${others[@]}" "$out/cells.sv" "${models[@]}" "${bench[@]}" \
+  -I"$rtl_dir" "${packages[@]}" "${others[@]}" "$out/cells.sv" "${models[@]}" "${bench[@]}" \
   > "$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
@@ -70,6 +73,7 @@ printf 'built in %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 
 failed=0
 total=0
+ran=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   if [ $# -gt 0 ]; then
@@ -80,9 +84,10 @@ for run in "${runs[@]}"; do
     [ $wanted -eq 1 ] || continue
   fi
   log="$out/run.$name.log"
+  ran=$((ran + 1))
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$out/obj/bench" +verilator+seed+1 $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 600 "$out/obj/bench" +verilator+seed+1 $run ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   total=$(echo "$total + $seconds" | bc)
@@ -99,6 +104,10 @@ for run in "${runs[@]}"; do
     grep -m 3 'BENCH FAIL' "$log" | sed 's/^/    /'
   fi
 done
+if [ "$ran" -eq 0 ]; then
+  echo "BENCH FAIL no run matches $*"
+  failed=1
+fi
 printf 'runs together: %.1f s (40 s at most)\n' "$total"
 if [ "$(echo "$total > 40" | bc)" -eq 1 ]; then
   echo "BENCH FAIL the runs take more than 40 s together"

@@ -23,6 +23,13 @@ module samarkand_dsm_tb;
   localparam int WindowLow = 1;
   localparam int WindowHigh = 28;
 
+  // band set and store layout
+  localparam int BandWords = 20;
+  localparam int StoreBands = 6;
+  localparam int StoreWords = 128;
+  localparam int SpareWord = StoreBands * BandWords;
+  localparam int CatalogueBands = 16;
+
   // STATUS fields
   localparam logic [31:0] StatusDeferred = 32'h0000_1000;
   localparam logic [31:0] StatusSlip = 32'h0000_2000;
@@ -98,8 +105,8 @@ module samarkand_dsm_tb;
   logic [15:0] dac_q;
   logic [15:0] scan_out;
 
-  // case data
-  logic [63:0] band_words [128];
+  // case data; band_words holds the model's catalogue, band b word w at 20b + w
+  logic [63:0] band_words [CatalogueBands * BandWords];
   logic [31:0] table_entries [256];
   logic [31:0] manifest [8];
   logic [31:0] expected [MaxExpected];
@@ -577,6 +584,7 @@ module samarkand_dsm_tb;
     string folder;
     folder = {case_root, "/", name, "/"};
     case_name = name;
+    case_samples = 0;
     foreach (manifest[index]) manifest[index] = 32'hDEAD_BEEF;
     if (!file_exists({case_root, "/bands.hex"}) || !file_exists({case_root, "/table.hex"}) ||
         !file_exists({folder, "manifest.hex"}) || !file_exists({folder, "samples.hex"}) ||
@@ -584,7 +592,12 @@ module samarkand_dsm_tb;
       fail($sformatf("case %s: a file of %s is missing", name, case_root));
       return;
     end
+    foreach (band_words[index]) band_words[index] = 64'hDEAD_BEEF_DEAD_BEEF;
     $readmemh({case_root, "/bands.hex"}, band_words);
+    if (band_words[CatalogueBands * BandWords - 1] === 64'hDEAD_BEEF_DEAD_BEEF) begin
+      fail($sformatf("case %s: bands.hex holds fewer than %0d words", name, CatalogueBands * BandWords));
+      return;
+    end
     $readmemh({case_root, "/table.hex"}, table_entries);
     $readmemh({folder, "manifest.hex"}, manifest);
     if (manifest[0] === 32'hDEAD_BEEF || manifest[7] === 32'hDEAD_BEEF) begin
@@ -652,6 +665,7 @@ module samarkand_dsm_tb;
       "bridge": run_bridge();
       "strobe": run_strobe();
       "pointer_jump": run_pointer_jump();
+      "bands": run_bands();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
@@ -712,17 +726,69 @@ module samarkand_dsm_tb;
     end
   endtask
 
-  // band set of band, taken from the case's set of source
+  // What the bench has written to the shadow. A swap copies the new active macro back into
+  // the new shadow, so the shadow reads this image after every swap too.
+  logic [63:0] shadow_image [StoreWords];
+  int          store_source [StoreBands] = '{-1, -1, -1, -1, -1, -1};
+
+  function automatic logic [15:0] coef_address(input int word, input bit upper);
+    return CoefBase + 16'(8 * word + (upper ? 4 : 0));
+  endfunction
+
+  function automatic logic [63:0] spare_value(input int word);
+    return {16'h5EA5, 8'(word), 8'(~word), 16'h0C1A ^ 16'(word * 77), 8'(word), 8'h3C};
+  endfunction
+
+  // catalogue band source into store band band, one burst of 40 halves
   task automatic load_band(input int band, input int source);
-    for (int word = 0; word < 8; word++) begin
-      u_ahb.beat_data[2 * word] = band_words[8 * source + word][31:0];
-      u_ahb.beat_data[2 * word + 1] = band_words[8 * source + word][63:32];
+    for (int word = 0; word < BandWords; word++) begin
+      u_ahb.beat_data[2 * word] = band_words[BandWords * source + word][31:0];
+      u_ahb.beat_data[2 * word + 1] = band_words[BandWords * source + word][63:32];
+      shadow_image[BandWords * band + word] = band_words[BandWords * source + word];
     end
-    burst_write(CoefBase + 16'(64 * band), 16, $sformatf("store load of band %0d", band));
+    burst_write(coef_address(BandWords * band, 0), 2 * BandWords,
+                $sformatf("store band %0d from catalogue band %0d", band, source));
+    store_source[band] = source;
+  endtask
+
+  // spare words 120 to 127, which no switch reads but the first swap needs
+  task automatic load_spare(input int words);
+    for (int word = 0; word < words; word++) begin
+      u_ahb.beat_data[2 * word] = spare_value(SpareWord + word)[31:0];
+      u_ahb.beat_data[2 * word + 1] = spare_value(SpareWord + word)[63:32];
+      shadow_image[SpareWord + word] = spare_value(SpareWord + word);
+    end
+    burst_write(coef_address(SpareWord, 0), 2 * words, "store spare words");
+  endtask
+
+  function automatic int store_band_of(input int source);
+    foreach (store_source[band]) if (store_source[band] == source) return band;
+    return -1;
+  endfunction
+
+  // Catalogue band first goes to store band first mod 6 and second to the next free one at
+  // or after second mod 6; the others take catalogue bands of their own number mod 6.
+  task automatic load_store_for(input int first, input int second);
+    int place [StoreBands];
+    int band;
+    foreach (place[index]) place[index] = -1;
+    place[first % StoreBands] = first;
+    if (second >= 0 && second != first) begin
+      band = second % StoreBands;
+      while (place[band] >= 0) band = (band + 1) % StoreBands;
+      place[band] = second;
+    end
+    foreach (place[index])
+      if (place[index] < 0) begin
+        place[index] = index;
+        while (place[index] == first || place[index] == second) place[index] = (place[index] + StoreBands) % CatalogueBands;
+      end
+    foreach (place[index]) load_band(index, place[index]);
+    load_spare(StoreWords - SpareWord);
   endtask
 
   task automatic load_store();
-    for (int band = 0; band < 16; band++) load_band(band, band);
+    load_store_for(case_band, case_switch_band);
   endtask
 
   task automatic swap_store(input bit expect_error, input string what);
@@ -735,6 +801,7 @@ module samarkand_dsm_tb;
     if (!expect_error && data[1] !== 1'b1) fail($sformatf("%s: STORE read %08h, store not valid after an accepted swap", what, data));
   endtask
 
+  // band is a store band, 0 to 5
   task automatic select_band(input int band);
     logic [31:0] data;
     bit done;
@@ -751,9 +818,9 @@ module samarkand_dsm_tb;
 
   // store, band, release point and oscillator; the table is loaded separately since a core reset keeps it
   task automatic start_datapath(input int band);
-    load_store();
+    load_store_for(band, case_switch_band);
     swap_store(0, "first swap");
-    select_band(band);
+    select_band(store_band_of(band));
     write_register(ReleaseAddress, 32'(release_point), 0, "release point");
     write_register(NcoAddress, 32'h1, 0, "oscillator run");
   endtask
@@ -1060,6 +1127,73 @@ module samarkand_dsm_tb;
     clear_status();
   endtask
 
+  // every lane reset and released at a random point with a new phase and delay, as a link
+  // restart of the restarts run does
+  task automatic renew_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 0;
+      #((1 + random_below(300)) * 1ps);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_delay_ps[lane] = random_below(24 * rx_period_ps() + 1);
+      move_rx_phase(lane, random_below(rx_period_ps()));
+    end
+    wait_cycles(12);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_cycles(random_below(48));
+      #((1 + random_below(core_ps - 2)) * 1ps);
+      rx_rst_n[lane] = 1;
+    end
+  endtask
+
+  // Every catalogue band in turn, six at a time through the shadow and a swap, each from the
+  // first released sample of its own case after a link restart. Group g puts catalogue band c
+  // in store band (c + g) mod 6, so store band 5 serves in every group.
+  task automatic run_bands();
+    longint found_edge;
+    int band;
+    watchdog_cycles = 90000;
+    load_case("bands/00");
+    power_on(default_offset_ps());
+    if (case_samples == 0) return;
+    release_point = case_point;
+    expect_status(StatusCoreReset, StatusCoreReset, "STATUS after power-on");
+    clear_status();
+    load_table();
+    write_register(ReleaseAddress, 32'(release_point), 0, "release point");
+    for (int group = 0; group * StoreBands < CatalogueBands; group++) begin
+      for (int source = group * StoreBands; source < (group + 1) * StoreBands && source < CatalogueBands; source++)
+        load_band((source + group) % StoreBands, source);
+      if (group == 0) load_spare(StoreWords - SpareWord);
+      swap_store(0, $sformatf("swap for catalogue bands from %0d", group * StoreBands));
+      if (group == 0) write_register(NcoAddress, 32'h1, 0, "oscillator run");
+
+      for (int source = group * StoreBands; source < (group + 1) * StoreBands && source < CatalogueBands; source++) begin
+        band = (source + group) % StoreBands;
+        set_link(0);
+        load_case($sformatf("bands/%02d", source));
+        if (case_samples == 0) return;
+        if (case_band != source || case_switch_band >= 0 || case_starts != 1 || case_groups < 512) begin
+          fail($sformatf("case %s: band %0d, switch %0d, %0d starts of %0d groups; expected band %0d alone, one start of 512",
+                         case_name, case_band, case_switch_band, case_starts, case_groups, source));
+          return;
+        end
+        release_point = case_point;
+        write_register(ReleaseAddress, 32'(release_point), 0, "release point");
+        renew_lanes();
+        select_band(band);
+        expect_register(BandAddress, {23'b0, 1'b0, 4'(band), 4'(band)}, 32'h0000_01FF,
+                        $sformatf("BAND with catalogue band %0d in store band %0d", source, band));
+        wait_aligned(4'hF, case_name);
+        clear_status();
+        release_now(512, $sformatf("catalogue band %0d from store band %0d", source, band), found_edge);
+        if (found_edge < 0) return;
+        expect_status(32'h0, 32'h0FFF, $sformatf("STATUS after catalogue band %0d", source));
+      end
+    end
+    print_latency_figures(0);
+  endtask
+
   task automatic run_restarts();
     longint found_edge;
     longint from_boundary;
@@ -1141,24 +1275,73 @@ module samarkand_dsm_tb;
     if (mismatches > 4) fail($sformatf("%s: %0d table entries differ", what, mismatches));
   endtask
 
+  // one macro word in two single writes, lower half first
+  task automatic write_store_word(input int word, input logic [63:0] value, input string what);
+    write_register(coef_address(word, 0), value[31:0], 0, {what, ", lower half"});
+    write_register(coef_address(word, 1), value[63:32], 0, {what, ", upper half"});
+    shadow_image[word] = value;
+  endtask
+
   task automatic load_band_words(input int band, input int source, input int words);
-    for (int word = 0; word < words; word++) begin
-      write_register(CoefBase + 16'(64 * band + 8 * word), band_words[8 * source + word][31:0], 0, "store lower half");
-      write_register(CoefBase + 16'(64 * band + 8 * word + 4), band_words[8 * source + word][63:32], 0, "store upper half");
-    end
+    for (int word = 0; word < words; word++)
+      write_store_word(BandWords * band + word, band_words[BandWords * source + word],
+                       $sformatf("store band %0d word %0d", band, word));
   endtask
 
   task automatic check_band_readback(input int band, input int source, input string what);
-    burst_read(CoefBase + 16'(64 * band), 16, what);
-    for (int word = 0; word < 8; word++) begin
+    burst_read(coef_address(BandWords * band, 0), 2 * BandWords, what);
+    for (int word = 0; word < BandWords; word++) begin
       reads_checked++;
-      if ({u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word]} !== band_words[8 * source + word])
-        fail($sformatf("%s: band %0d word %0d reads %08h_%08h, expected %016h", what, band, word,
-                       u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word], band_words[8 * source + word]));
+      if ({u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word]} !== band_words[BandWords * source + word])
+        fail($sformatf("%s: store band %0d word %0d (macro word %0d) reads %08h_%08h, expected %016h", what, band, word,
+                       BandWords * band + word, u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word],
+                       band_words[BandWords * source + word]));
     end
   endtask
 
+  task automatic check_spare_readback(input string what);
+    burst_read(coef_address(SpareWord, 0), 2 * (StoreWords - SpareWord), what);
+    for (int word = 0; word < StoreWords - SpareWord; word++) begin
+      reads_checked++;
+      if ({u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word]} !== shadow_image[SpareWord + word])
+        fail($sformatf("%s: spare word %0d reads %08h_%08h, expected %016h", what, SpareWord + word,
+                       u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word], shadow_image[SpareWord + word]));
+    end
+  endtask
+
+  // a value written to a word, read back, then the word restored
+  task automatic probe_store_word(input int word, input string what);
+    logic [63:0] value;
+    value = ~shadow_image[word] ^ 64'(word);
+    write_register(coef_address(word, 0), value[31:0], 0, {what, ", lower half"});
+    write_register(coef_address(word, 1), value[63:32], 0, {what, ", upper half"});
+    expect_register(coef_address(word, 1), value[63:32], 32'hFFFF_FFFF, {what, ", upper half read"});
+    expect_register(coef_address(word, 0), value[31:0], 32'hFFFF_FFFF, {what, ", lower half read"});
+    write_store_word(word, shadow_image[word], {what, ", restored"});
+  endtask
+
+  // BAND requests of 6 to 15 get ERROR and leave request, active and pending as they were
+  task automatic refused_band_requests(input string what);
+    logic [31:0] band_before;
+    read_register(BandAddress, band_before, 0, {what, ", BAND before"});
+    reads_checked++;
+    for (int request = 6; request < 16; request += 9) begin
+      write_register(BandAddress, 32'(request), 1, $sformatf("%s, BAND request %0d", what, request));
+      expect_register(BandAddress, band_before, 32'h0000_01FF, $sformatf("%s, BAND after a request of %0d", what, request));
+    end
+  endtask
+
+  // config run's store: the case's first band in store band 1, a decoy in store band 3 until
+  // DR-7 writes the switch's band there, catalogue band b in store band b otherwise
+  localparam int CaseStoreBand = 1;
+  localparam int SwitchStoreBand = 3;
+
+  function automatic int config_source(input int band, input int decoy);
+    return band == CaseStoreBand ? case_band : band == SwitchStoreBand ? decoy : band;
+  endfunction
+
   task automatic run_config();
+    int word;
     logic [31:0] data;
     logic [31:0] store_before;
     logic error;
@@ -1173,6 +1356,10 @@ module samarkand_dsm_tb;
     load_case("band_switch");
     power_on(default_offset_ps());
     if (case_samples == 0) return;
+    if (case_switch_band < 0 || case_band == case_switch_band) begin
+      fail("case band_switch does not switch between two bands");
+      return;
+    end
     release_point = case_point;
 
     // reset values, before anything is written
@@ -1236,78 +1423,91 @@ module samarkand_dsm_tb;
     check_table_all("table read-back");
 
     // The power-on reset is a core reset, so the first swap needs every shadow word written
-    // since then. One word is left out, then given its lower half only: both swaps are refused.
-    decoy = (case_switch_band + 8) % 16;
-    for (int band = 0; band < 15; band++) load_band(band, band == case_switch_band ? decoy : band);
-    load_band_words(15, 15, 7);
-    swap_store(1, "swap with one word never written");
+    // since then, the spare words included. Spare word 127 is left out, then given its lower
+    // half only: both swaps are refused.
+    decoy = (case_switch_band + 8) % CatalogueBands;
+    for (int band = 0; band < StoreBands; band++) load_band(band, config_source(band, decoy));
+    load_spare(StoreWords - SpareWord - 1);
+    swap_store(1, "swap with spare word 127 never written");
     expect_register(StateAddress, 32'h0, 32'h0000_0004, "STATE store_valid after a refused swap");
-    write_register(CoefBase + 16'(64 * 15 + 8 * 7), band_words[8 * 15 + 7][31:0], 0, "band 15 word 7 lower only");
-    swap_store(1, "swap with one word written in its lower half only");
-    write_register(CoefBase + 16'(64 * 15 + 8 * 7 + 4), band_words[8 * 15 + 7][63:32], 0, "band 15 word 7 upper");
+    write_register(coef_address(StoreWords - 1, 0), spare_value(StoreWords - 1)[31:0], 0, "spare word 127 lower only");
+    swap_store(1, "swap with spare word 127 written in its lower half only");
+    write_register(coef_address(StoreWords - 1, 1), spare_value(StoreWords - 1)[63:32], 0, "spare word 127 upper");
+    shadow_image[StoreWords - 1] = spare_value(StoreWords - 1);
     read_register(StoreAddress, store_before, 0, "STORE before the first swap");
     swap_store(0, "first swap of a complete shadow");
     expect_register(StoreAddress, {29'b0, ~store_before[2], 2'b10}, 32'h0000_0007, "STORE after the first swap");
     expect_register(StateAddress, 32'h4, 32'h0000_000F, "STATE store_valid");
 
-    // R2-3: a core reset in the middle of an edit makes the store invalid again
-    load_band_words(case_switch_band, case_switch_band, 4);
+    // R2-3: a core reset in the middle of an edit makes the store invalid again; after it
+    // every band word is not enough while a spare word is unwritten
+    load_band_words(SwitchStoreBand, case_switch_band, 4);
     core_reset_pulse(40);
     wait_bridge_ready("after a core reset");
     expect_status(StatusCoreReset, StatusCoreReset, "STATUS after a core reset");
     expect_register(StoreAddress, 32'h0, 32'h0000_0003, "STORE invalid after a core reset");
     expect_register(BandAddress, 32'h0, 32'h0000_00F0, "BAND active 0 after a core reset");
-    load_band_words(case_switch_band, case_switch_band, 4);
+    load_band_words(SwitchStoreBand, case_switch_band, 4);
     swap_store(1, "swap after a core reset with four words written");
-    for (int band = 0; band < 16; band++) load_band(band, band == case_switch_band ? decoy : band);
+    for (int band = 0; band < StoreBands; band++) load_band(band, config_source(band, decoy));
+    swap_store(1, "swap after a core reset with no spare word written");
+    load_spare(StoreWords - SpareWord);
     read_register(StoreAddress, store_before, 0, "STORE before the swap");
     swap_store(0, "swap of a rewritten shadow");
     expect_register(StoreAddress, {29'b0, ~store_before[2], 2'b10}, 32'h0000_0007, "STORE after the swap");
     write_register(ReleaseAddress, 32'(release_point), 0, "release point");
 
     // the new shadow is a copy of the new active macro
-    check_band_readback(0, 0, "copy-back");
-    check_band_readback(case_switch_band, decoy, "copy-back");
-    check_band_readback(15, 15, "copy-back");
+    for (int band = 0; band < StoreBands; band += 2) check_band_readback(band, config_source(band, decoy), "copy-back");
+    check_band_readback(CaseStoreBand, case_band, "copy-back");
+    check_band_readback(StoreBands - 1, config_source(StoreBands - 1, decoy), "copy-back");
+    check_spare_readback("copy-back");
+
+    // first and last words of the map: band 0 word 0, band 5 word 19, spare words 120 and 127
+    probe_store_word(0, "first store word");
+    probe_store_word(SpareWord - 1, "store band 5 word 19");
+    probe_store_word(SpareWord, "spare word 120");
+    probe_store_word(StoreWords - 1, "spare word 127");
 
     // a lower half alone leaves the stored word as it was (DR-8)
-    word_value = band_words[8 * 15 + 2];
-    write_register(CoefBase + 16'(64 * 15 + 16), ~word_value[31:0], 0, "lower half alone");
-    expect_register(CoefBase + 16'(64 * 15 + 16), word_value[31:0], 32'hFFFF_FFFF, "lower half after a lower-only write");
-    expect_register(CoefBase + 16'(64 * 15 + 20), word_value[63:32], 32'hFFFF_FFFF, "upper half after a lower-only write");
-    write_register(CoefBase + 16'(64 * 15 + 20), ~word_value[63:32], 0, "upper half");
-    expect_register(CoefBase + 16'(64 * 15 + 16), ~word_value[31:0], 32'hFFFF_FFFF, "lower half after the upper write");
-    expect_register(CoefBase + 16'(64 * 15 + 20), ~word_value[63:32], 32'hFFFF_FFFF, "upper half after the upper write");
-    write_register(CoefBase + 16'(64 * 15 + 16), word_value[31:0], 0, "restore lower");
-    write_register(CoefBase + 16'(64 * 15 + 20), word_value[63:32], 0, "restore upper");
+    word = BandWords * (StoreBands - 1) + 2;
+    word_value = shadow_image[word];
+    write_register(coef_address(word, 0), ~word_value[31:0], 0, "lower half alone");
+    expect_register(coef_address(word, 0), word_value[31:0], 32'hFFFF_FFFF, "lower half after a lower-only write");
+    expect_register(coef_address(word, 1), word_value[63:32], 32'hFFFF_FFFF, "upper half after a lower-only write");
+    write_register(coef_address(word, 1), ~word_value[63:32], 0, "upper half");
+    expect_register(coef_address(word, 0), ~word_value[31:0], 32'hFFFF_FFFF, "lower half after the upper write");
+    expect_register(coef_address(word, 1), ~word_value[63:32], 32'hFFFF_FFFF, "upper half after the upper write");
+    write_store_word(word, word_value, "restore");
 
     // DR-7: write band 3, swap, write band 5, swap; band 3 must keep its new set
-    load_band(case_switch_band, case_switch_band);
+    load_band(SwitchStoreBand, case_switch_band);
     swap_store(0, "second swap");
-    load_band(5, 6);
+    load_band(StoreBands - 1, 6);
     swap_store(0, "third swap");
-    check_band_readback(case_switch_band, case_switch_band, "band after two swaps");
-    check_band_readback(5, 6, "band 5 after two swaps");
-    load_band(5, 5);
+    check_band_readback(SwitchStoreBand, case_switch_band, "store band 3 after two swaps");
+    check_band_readback(StoreBands - 1, 6, "store band 5 after two swaps");
+    load_band(StoreBands - 1, StoreBands - 1);
     swap_store(0, "fourth swap");
     swap_store(0, "fifth swap");
 
     // a COEF read issued right after a swap waits for the copy, so it returns what the swap
-    // made active; the last word of the store is marked since it is copied last
-    word_value = ~band_words[127];
-    write_register(CoefBase + 16'h03F8, word_value[31:0], 0, "last store word marked, lower");
-    write_register(CoefBase + 16'h03FC, word_value[63:32], 0, "last store word marked, upper");
+    // made active; the last store word is marked since it is copied last
+    word_value = ~shadow_image[StoreWords - 1];
+    write_register(coef_address(StoreWords - 1, 0), word_value[31:0], 0, "last store word marked, lower");
+    write_register(coef_address(StoreWords - 1, 1), word_value[63:32], 0, "last store word marked, upper");
     write_register(StoreAddress, 32'h1, 0, "swap of the marked word");
-    expect_register(CoefBase + 16'h03FC, word_value[63:32], 32'hFFFF_FFFF, "COEF upper half read right after a swap");
-    expect_register(CoefBase + 16'h03F8, word_value[31:0], 32'hFFFF_FFFF, "COEF lower half read after a swap");
-    write_register(CoefBase + 16'h03F8, band_words[127][31:0], 0, "last store word restored, lower");
-    write_register(CoefBase + 16'h03FC, band_words[127][63:32], 0, "last store word restored, upper");
+    expect_register(coef_address(StoreWords - 1, 1), word_value[63:32], 32'hFFFF_FFFF, "COEF upper half read right after a swap");
+    expect_register(coef_address(StoreWords - 1, 0), word_value[31:0], 32'hFFFF_FFFF, "COEF lower half read after a swap");
+    write_store_word(StoreWords - 1, shadow_image[StoreWords - 1], "last store word restored");
     swap_store(0, "swap of the restored word");
-    check_band_readback(15, 15, "band 15 restored");
+    check_spare_readback("spare words restored");
+    check_band_readback(SwitchStoreBand, case_switch_band, "store band 3 before the switch");
 
     // band, oscillator, table access refused while it runs
-    select_band(case_band);
-    expect_register(BandAddress, {23'b0, 1'b0, 4'(case_band), 4'(case_band)}, 32'hFFFF_FFFF, "BAND read-back");
+    select_band(CaseStoreBand);
+    expect_register(BandAddress, {23'b0, 1'b0, 4'(CaseStoreBand), 4'(CaseStoreBand)}, 32'hFFFF_FFFF, "BAND read-back");
+    refused_band_requests("band in force");
     write_register(NcoAddress, 32'hFFFF_FFFF, 0, "oscillator run");
     expect_register(NcoAddress, 32'h1, 32'hFFFF_FFFF, "NCO read-back");
     write_register(TableBase + 16'(4 * 77), ~table_entries[77], 1, "table write with the oscillator running");
@@ -1337,11 +1537,18 @@ module samarkand_dsm_tb;
       expect_error_transfer(1, CoefBase + 16'h4, 3'd0, "size in traffic");
     end
 
+    // the refused requests reach the core before the switch's prefetch starts, so an accepted
+    // one would replace the pending band
     wait_until(boundary_edge(switch_multiframe - 2) + 64);
-    write_register(BandAddress, 32'(case_switch_band), 0, "band switch request");
-    expect_register(BandAddress, {23'b0, 1'b1, 4'(case_band), 4'(case_switch_band)}, 32'h0000_01FF, "BAND pending");
+    write_register(BandAddress, 32'(SwitchStoreBand), 0, "band switch request");
+    expect_register(BandAddress, {23'b0, 1'b1, 4'(CaseStoreBand), 4'(SwitchStoreBand)}, 32'h0000_01FF, "BAND pending");
+    refused_band_requests("switch pending");
+    checks++;
+    if (cycle >= boundary_edge(switch_multiframe - 1))
+      fail($sformatf("config: the refused BAND requests ended at cycle %0d, after the prefetch began at %0d",
+                     cycle, boundary_edge(switch_multiframe - 1)));
     check_groups(found_edge, 0, 0, case_groups, "config traffic and switch");
-    expect_register(BandAddress, {23'b0, 1'b0, 4'(case_switch_band), 4'(case_switch_band)}, 32'h0000_01FF, "BAND after the switch");
+    expect_register(BandAddress, {23'b0, 1'b0, 4'(SwitchStoreBand), 4'(SwitchStoreBand)}, 32'h0000_01FF, "BAND after the switch");
     expect_status(32'h0, 32'h3FFF, "STATUS after config traffic");
 
     // stopping the oscillator stops the link without an error; the refused table writes
@@ -1402,9 +1609,10 @@ module samarkand_dsm_tb;
     expect_release(multiframe, boundary_edge(multiframe - 1), 0, "band_switch release", found_edge);
     if (found_edge < 0) return;
     wait_until(boundary_edge(multiframe + switch_index - 2) + 64);
-    write_register(BandAddress, 32'(case_switch_band), 0, "band switch request");
+    write_register(BandAddress, 32'(store_band_of(case_switch_band)), 0, "band switch request");
     check_groups(found_edge, 0, 0, case_groups, "band switch");
-    expect_register(BandAddress, {23'b0, 1'b0, 4'(case_switch_band), 4'(case_switch_band)}, 32'h0000_01FF, "BAND after the switch");
+    expect_register(BandAddress, {23'b0, 1'b0, 4'(store_band_of(case_switch_band)), 4'(store_band_of(case_switch_band))},
+                    32'h0000_01FF, "BAND after the switch");
     expect_status(32'h0, 32'h3FFF, "STATUS after the band switch");
     print_latency_figures(0);
   endtask
@@ -2026,9 +2234,9 @@ module samarkand_dsm_tb;
     checks++;
     reads_checked++;
     note($sformatf("%s: read in the first cycle after it %s", what, completed == 1 && !u_ahb.beat_error[0] ? "OKAY" : "ERROR"));
-    if (completed == 1 && !u_ahb.beat_error[0] && data !== band_words[second_word][31:0])
+    if (completed == 1 && !u_ahb.beat_error[0] && data !== shadow_image[second_word][31:0])
       fail($sformatf("%s: read in the first cycle after hresetn returned %08h, word %0d holds %08h",
-                     what, data, second_word, band_words[second_word][31:0]));
+                     what, data, second_word, shadow_image[second_word][31:0]));
     wait_bridge_ready(what);
   endtask
 

@@ -74,8 +74,9 @@ The wait states of a bridged access were measured in the unit bench
 ``COEF`` write, 7 to 9 for a ``COEF`` read and 8 to 9 for a ``TABLE`` access
 whose table port answers in two cycles. They vary with the phase between the
 clocks. A ``COEF`` or ``STORE`` access that waits for a copy takes up to about
-230 more cycles of ``hclk`` (a swap deferred by two multiframes and a copy of
-138 cycles of ``core_clk``).
+240 more cycles of ``hclk`` (a swap deferred by two multiframes and a copy of
+up to 150 cycles of ``core_clk``, 130 and one more for each cycle in which a
+band prefetch takes the active macro first).
 
 ``hresetn`` is used directly as a synchronous reset. The response registers
 reset to OKAY with ``hreadyout`` 1, so a transfer in the first cycle with
@@ -261,6 +262,9 @@ taken only after ``access_request`` has fallen.
    * - ``RELEASE``, ``NCO``, ``BAND``
      - none
      - done in two cycles
+   * - ``BAND`` write with ``request`` 6 to 15
+     - always
+     - ERROR, nothing changes
    * - ``STORE``, ``COEF``
      - store busy (swap deferred or copy running)
      - waits
@@ -311,8 +315,8 @@ table can never become active.
 Band switch
 ~~~~~~~~~~~
 
-A band set is read into staging registers (word 0 bits [31:0] and words 1 to
-7) and applied at a multiframe boundary. Count 0 of ``multiframe_count`` marks
+A band set is read into staging registers (word 0 bits [31:0] and the
+field bits of words 1 to 19, 1,180 of them in use) and applied at a multiframe boundary. Count 0 of ``multiframe_count`` marks
 the boundary cycle; the apply is taken on the edge that ends count 255.
 
 .. list-table::
@@ -324,9 +328,9 @@ the boundary cycle; the apply is taken on the edge that ends count 255.
      - the ``BAND`` write is performed; the switch is pending
    * - first count 0 after W (P)
      - the prefetch starts, if the store is valid
-   * - P+1 to P+8
-     - read commands for the eight words are issued to the active macro
-   * - P+3 to P+10
+   * - P+1 to P+20
+     - read commands for the 20 words are issued to the active macro
+   * - P+3 to P+22
      - each word is loaded into its staging register through its own clock
        gate
    * - count 255 of the same multiframe

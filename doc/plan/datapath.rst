@@ -303,14 +303,17 @@ group 256 k + 12 - ``RELEASE.point`` - 29 first (1935 for k = 8 and the
 reset release point), because the word applies at the mixer input in the
 boundary cycle and the mixer and modulator take 12 cycles.
 
-``model/make_cases.py`` writes ``tests/cases/``: the 16 band sets, the sine
-table, and three cases, each with a manifest, its samples and the expected
-code groups. ``workload`` holds eight tones at 90% of full scale in band 7
+``model/make_cases.py`` writes ``tests/cases/``: the 16 band sets of the
+model's catalogue, the sine table, and the cases, each with a manifest, its
+samples and the expected code groups. A case names catalogue bands, and the
+testbench writes them at store places of its choice (0 to 5). ``workload`` holds eight tones at 90% of full scale in band 7
 for 4096 cycles; ``restarts`` holds four starts, a multiframe apart, of a
 1024-sample stream of sixteen tones that repeats only after 1024 samples;
 ``band_switch`` switches from band 13 (carrier -0.16) to band 3 (carrier
 0.14) at group 1935 under two tones at full scale, after a burst of corner
-samples that saturates both interpolators and the mixer. The cases depend
+samples that saturates both interpolators and the mixer. ``bands/00`` to
+``bands/15`` run each catalogue band for 512 groups of a two-tone stream at
+full scale from the first released sample. The cases depend
 on the modulator model too, so they are written again whenever a model
 changes; ``model/test_models.py`` fails while they differ.
 

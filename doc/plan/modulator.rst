@@ -9,10 +9,11 @@ noise that is pushed out of the signal band and out of one coexistence band
 (the notch). The weights are complex and belong to the band: they move the
 shaping with the carrier and place the notch.
 
-Only errors of the previous cycle and the cycle before it reach a quantizer.
-No error, code or partial sum of a slot enters another slot's quantizer in the
-same cycle, so the four quantizers work in parallel and the one-cycle
-recursion is a single quantizer with its own previous-cycle feedback.
+Errors of the previous four cycles reach a quantizer. No error, code or
+partial sum of a slot enters another slot's quantizer in the same cycle, so the
+four quantizers work in parallel and the one-cycle recursion is a single
+quantizer with its own previous-cycle feedback. Everything older than the
+previous cycle arrives as one operand that was summed ahead of time.
 
 Loop
 ~~~~
@@ -27,11 +28,12 @@ For slot ``s`` of cycle ``m``, with complex values written as I + jQ:
    e[s,m] = d[s,m]/8 + c[s,m]/32 + r[s,m]                   d in -4..4, c in -2..2, |r| <= 1/64
 
    w[s,m] = sum over s' of a[s,s'] d[s',m-1]/8              near taps, previous cycle
-          + b[s] d[s,m-2]/8 + b'[s] d[s-1,m-2]/8            far taps, cycle before (b'[0] = 0)
-          - k c[s,m-1]/32                                   comb on the second digit
+          + sum over c = 2, 3, 4 and s' of b_c[s,s'] d[s',m-c]/8
+                                                            far taps, two to four cycles back
+          - k_1 c[s,m-1]/32 - k_2 c[s,m-2]/32               comb taps on the second digit
 
-``x`` is the input requantized to the loop grid (next section), ``a``, ``b``,
-``b'`` and ``k`` are the band's fields, and products are complex, so that the
+``x`` is the input requantized to the loop grid (next section), ``a``,
+``b_2``, ``b_3``, ``b_4``, ``k_1`` and ``k_2`` are the band's fields, and products are complex, so that the
 real and imaginary parts of each tap couple the I and Q errors into both
 quantizers. The error is split into a first digit ``d`` (steps of 1/8), a
 second digit ``c`` (steps of 1/32) and a remainder ``r`` that is dropped. Each
@@ -51,20 +53,20 @@ two, three or four times a stored coefficient.
      - slot ``s``
      - ``4 + s - s'`` (1 to 7)
      - 16
-   * - far ``b[s]``
-     - first digit of slot ``s``, cycle before
+   * - far ``b_c[s,s']``, c = 2, 3, 4
+     - first digit of slot ``s'``, ``c`` cycles back
      - slot ``s``
-     - 8
-     - 4
-   * - far ``b'[s]``
-     - first digit of slot ``s - 1``, cycle before
-     - slot ``s`` (1 to 3)
-     - 9
-     - 3
-   * - comb ``k``
+     - ``4 c + s - s'`` (5 to 19)
+     - 48
+   * - comb ``k_1``
      - second digit of slot ``s``, previous cycle
      - slot ``s``
      - 4
+     - 1
+   * - comb ``k_2``
+     - second digit of slot ``s``, cycle before
+     - slot ``s``
+     - 8
      - 1
 
 The output is the input plus the error plus the feedback, ``y = x + e + w``,
@@ -74,9 +76,11 @@ transfer
 
 .. code-block:: text
 
-   G_j(z) = 1 + sum over s of a[s,j] z^-(4+s-j) + b[j] z^-8 + b'[j+1] z^-9
+   G_j(z) = 1 + sum over s of a[s,j] z^-(4+s-j)
+              + sum over c = 2, 3, 4 and s of b_c[s,j] z^-(4c+s-j)
 
-the second digit through ``1 - k z^-4`` and the remainder directly. With the
+the second digit through ``1 - k_1 z^-4 - k_2 z^-8`` and the remainder
+directly. With the
 three parts' shares of the error power (1 - 1/64, 1/64 - 1/1024 and 1/1024 of
 the 1/12 of a uniform error), the time-averaged noise density of the four
 interleaved slots is
@@ -84,7 +88,7 @@ interleaved slots is
 .. code-block:: text
 
    S(f) = (1/12) [ (63/64) (1/4) sum over j of |G_j(f)|^2
-                 + (15/1024) |1 - k exp(-j 8 pi f)|^2
+                 + (15/1024) |1 - k_1 exp(-j 8 pi f) - k_2 exp(-j 16 pi f)|^2
                  + 1/1024 ]
 
 with ``f`` in cycles per output sample. The reference model computes ``S`` from
@@ -113,22 +117,27 @@ A loop with poles near the carrier keeps a state that turns by ``exp(j 2 pi
 4 f_c)`` each cycle, and every weight into and out of that state carries a
 power of that rotation. Counted for a three-state loop, that is seven to twelve
 per-band complex multipliers on 14-bit words inside one-cycle recursions, and
-more coefficient bits than the seven band-set words hold. The loop above has no
-such state: the one-cycle recursion holds only the error digits, and every
+more coefficient bits than a band set holds. The loop above has no such
+state: the one-cycle recursion holds only the error digits, and every
 per-band coefficient multiplies a digit of at most 4, which is a selection.
-A least-squares noise transfer reaching two cycles back gives in-band noise
-within a few decibels of the delay-compensated designs with poles, at a peak
-gain of 3.5 or less.
+A least-squares noise transfer reaching four cycles back places three zeros
+in the signal band within the feedback bound of 3.5 steps, where the same
+transfer reaching two cycles back places two.
 
 This departs from the three recursions of the plan's first description
 (state, state terms, quantizer). There is one recursion, the quantizer with
-its previous-cycle digits. The far taps are computed one cycle ahead from a
-copy of the digit registers, and nothing else recirculates.
+its previous-cycle digits. The far taps are summed ahead from a copy of the
+digit registers in three registered stages (see "Pipeline and control"), and
+nothing else recirculates.
 
-The plan's overview calls the loop fourth order. Each ``G_j`` here places two
-zeros in the signal band and one at the notch, so the order of the shaping in
-the signal band is two. The attempts at a higher order are described in "Loop
-order" below.
+The order of the loop is counted by the zeros that each slot's noise transfer
+``G_j`` places about the signal band and at the notch (as "Loop order" states
+the count). This is how Marin et al. count it: their
+fourth-order modulator with one custom complex zero (section III.A) has three
+zeros about the signal band and one at the custom place. Each ``G_j`` here
+places three zeros in the signal band and one at the notch, so the loop is of
+fourth order. "Loop order" below gives the targets and the loops that were
+tried on the way.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -150,23 +159,28 @@ The loop works in units of ``2^-10`` of a code step.
    * - near and far taps, real and imaginary
      - 9-bit two's complement, units ``2^-7``
      - -2.0 to 1.99
-   * - comb ``k``, real and imaginary
+   * - comb taps ``k_1`` and ``k_2``, real and imaginary
      - 7-bit two's complement, units ``2^-5``
      - -2.0 to 1.97
    * - quantizer sum ``v + 1/2``
-     - 16-bit two's complement, units ``2^-10``, held as two carry-save rows
+     - 17-bit two's complement, units ``2^-10``, held as two carry-save rows
      - never wraps, for any fields
    * - first digit ``d``, second digit ``c``
      - signed one-hot (a line per nonzero value) plus ``d < 0`` and ``d > 0``
      - -4 to 4, -2 to 2
-   * - far term, per slot
-     - 14-bit two's complement, units ``2^-10``
-     - at most 4.0 in magnitude
+   * - far partial sums ``p4`` and ``p3``, per slot and part
+     - two non-negative rows of 15 and 16 bits, units ``2^-10``, whose sum is
+       the value plus 16384 and 32768
+     - at most 8.0 and 16.0 in magnitude
+   * - far term, per slot and part
+     - two non-negative rows of 17 bits, units ``2^-10``, whose sum is the
+       value plus 49664
+     - at most 24.25 in magnitude
    * - code
      - 4-bit two's complement
      - -8 to 7
 
-Every tap and the comb coefficient is a sum of at most three signed powers of
+Every tap and comb coefficient is a sum of at most three signed powers of
 two. The band design rounds to the nearest such value and the model checks it.
 
 Rounding and saturation
@@ -188,28 +202,38 @@ step), which the model includes in the noise density above.
 Band set
 ~~~~~~~~
 
-Word 0 bits [31:0] hold the NCO frequency word ``round(carrier * 2^32) mod
-2^32`` and bits [63:32] are zero. Words 1 to 7 hold the loop fields, read as one
-448-bit field vector whose bit 0 is bit 0 of word 1 (``fields_next`` of the
-modulator).
+A band set is 20 words. Word 0 bits [31:0] hold the NCO frequency word
+``round(carrier * 2^32) mod 2^32`` and bits [63:32] are zero. Words 1 to 19
+hold the loop fields, read as one 1,216-bit field vector whose bit 0 is bit 0
+of word 1 (``fields_next`` of the modulator carries its first 1,180 bits).
+Every tap takes 18 bits, real part first.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-   * - ``18 n`` to ``18 n + 8``, n = 0 to 15
-     - real part of near tap ``a[s,s']`` with ``n = 4 s + s'``
-   * - ``18 n + 9`` to ``18 n + 17``, n = 0 to 15
-     - imaginary part of near tap ``a[s,s']``
-   * - ``18 (16 + t)`` to ``18 (16 + t) + 17``, t = 0 to 3
-     - far tap ``b[t]``, real then imaginary
-   * - ``18 (20 + t)`` to ``18 (20 + t) + 17``, t = 0 to 2
-     - far tap ``b'[t + 1]``, real then imaginary
-   * - 414 to 420, 421 to 427
-     - comb ``k``, real then imaginary
-   * - 428 to 447
+   * - ``18 n`` to ``18 n + 8``, n = 0 to 63
+     - real part of tap ``n``
+   * - ``18 n + 9`` to ``18 n + 17``, n = 0 to 63
+     - imaginary part of tap ``n``
+   * - tap ``n = 4 s + s'``, n = 0 to 15
+     - near tap ``a[s,s']``
+   * - tap ``n = 16 + 16 (c - 2) + 4 s + s'``, n = 16 to 63
+     - far tap ``b_c[s,s']``, c = 2, 3, 4
+   * - 1152 to 1158, 1159 to 1165
+     - comb ``k_1``, real then imaginary
+   * - 1166 to 1172, 1173 to 1179
+     - comb ``k_2``, real then imaginary
+   * - 1180 to 1215
      - reserved, zero
+
+A coefficient macro of 128 words holds six band sets, band ``b`` at
+addresses ``20 b`` to ``20 b + 19``. Addresses 120 to 127 are spare: no band
+switch reads them, and the store's written-word mask counts them like every
+other word. Release 1.1's band set of eight words held 16 bands; the fields of
+the fourth-order loop (1,180 bits against 428) leave room for six. Any band of
+the model's catalogue can be written at any of the six places.
 
 The all-zero set is the state before any band is applied. Until the first
 ``fields_apply`` after reset the feedback is held at zero, so the modulator is a
@@ -217,11 +241,20 @@ rounding quantizer and the first band starts from the zero state.
 
 The taps of a band are designed by ``band_set(carrier, notch)`` of the
 reference model. For each source slot it minimizes, by regularized least
-squares, the noise of ``G_j`` over the signal band and a weighted noise over
-the notch band, rounds the taps to three signed powers of two, and keeps the
-candidate with the lowest in-band noise whose notch reaches -18 dB (or the
-deepest it reaches) among those whose row sum stays within 6.8 (see below).
-The comb is ``exp(j 2 pi 4 f_c)`` rounded the same way.
+squares, the noise of ``G_j`` over the signal band, a weighted noise over the
+notch band and a small weight on the feedback energy over the whole circle,
+and rounds the taps to three signed powers of two. Among the candidates
+whose feedback bound stays below 3.5 steps (see below), it keeps the one with
+the lowest in-band noise whose notch reaches the depth given in "Loop order".
+The comb taps place a zero of the second digit's transfer at the carrier and
+one towards the notch at half the radius: with ``p_c = exp(j 2 pi 4 f_c)``,
+``p_n = exp(j 2 pi 4 f_n)`` and ``r = 0.5``, ``k_1 = p_c + r p_n`` and ``k_2 =
+-r p_c p_n``, each part rounded the same way and held within the 7-bit range.
+Without a notch, ``k_1 = p_c`` and ``k_2 = 0``. At ``r = 0.5`` the second
+digit's density at the notch falls to a quarter of the single comb's, while in
+the signal band it rises by at most 2.25 times instead of 4. With the zero on
+the unit circle, band 5 lost 0.7 dB in band against release 1.1 (-34.8 dB
+against -35.5 dB).
 
 Input scaling and overload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,11 +264,15 @@ one component is bounded by the row sum of its slot's taps:
 
 .. code-block:: text
 
-   |w| <= (1/2) sum over the slot's taps of (|Re| + |Im|) + 2 (|Re k| + |Im k|) / 32
+   |w| <= (1/2) sum over the slot's taps of (|Re| + |Im|)
+          + 2 (|Re k_1| + |Im k_1| + |Re k_2| + |Im k_2|) / 32
 
-The design keeps the row sum at or below 6.8, so ``|w| < 3.5`` and
-``v = x + w`` stays within -8.5 to 7.5, where the quantizer does not saturate.
-No shipped band can overload, for any input.
+The sum runs over the 16 taps that feed the slot (four near, twelve far). The
+design keeps the bound below 3.5 steps, so ``v = x + w`` stays within -7.5 to
+7.5, where the quantizer does not saturate. No band of the catalogue can
+overload, for any input. Across a band switch the far part starts again from
+zero (see "Pipeline and control"), so every group after the switch uses a
+subset of the new band's taps and stays within that band's bound.
 
 Noise transfer, in-band noise and notch depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,13 +439,27 @@ has a coefficient of more than three signed powers of two.
 Loop order
 ~~~~~~~~~~
 
-The specification asks for a fourth-order loop, and the delivered loop is of
-second order in the signal band. What limits it is the parallel form. The
-error of source slot ``j`` reaches a quantizer no earlier than ``4 - j``
-samples later, so ``G_0`` has no terms at lags 1 to 3, and every further zero
-in the band costs a larger tap row sum. The row sum is held to 6.8 by the
-feedback bound, because that bound is what keeps a full-scale input from
-overloading the 4-bit quantizer.
+The loop is of fourth order when every ``G_j`` of every band has at least
+three zeros in the signal band (at a radius of 0.9 or more) and one at the
+notch. For every band of the model's catalogue (16 carriers and notches,
+``model/bands.py``) the design must also reach
+
+* in-band noise below that of release 1.1's loop on the same band,
+* a notch no shallower than -16.2 dB, the shallowest of release 1.1,
+* a feedback bound below 3.5 steps, with every tap and comb tap a sum of at
+  most three signed powers of two,
+* no overload and no limit cycle in the band under the model's three inputs,
+  2^16 samples a band.
+
+``python3 model/modulator.py`` designs the catalogue and fails a band that
+misses any of these. Release 1.1's loop, with near taps and seven far taps
+two cycles back, was of second order in the signal band. What limits a
+parallel loop is its form. The error of source slot ``j`` reaches a quantizer
+no earlier than ``4 - j`` samples later, so ``G_0`` has no terms at lags 1 to
+3, and every further zero in the band costs a larger tap row sum within the
+same reach. The bound of 3.5 steps, which keeps a full-scale input from
+overloading the 4-bit quantizer, caps that row sum. A longer reach spreads
+the same shaping over more taps at a lower sum.
 
 The earlier attempts were judged on paper or from a pole or row-sum figure:
 
@@ -663,14 +714,18 @@ the first table), the loop is back to two zeros.
        cycles, no recursion
 
 Only the three-past-cycle loop gives a third zero, and it leaves the one-cycle
-recursion as delivered, but it fails the band set, so the delivered loop
-stays. The best figure is three in-band zeros and the notch at -36.3 to -37.9
-dB, with no overload at full scale, and what limits it is the coefficient
-store. A fourth zero would show little in the figures as the loop is built.
-The second digit is shaped only by the first-order comb and the remainder
-not at all, and together they put a floor of -39.6 dB under every band.
-Lowering that floor means carrying the second digit through the taps as well,
-eight more operands in the quantizer sum.
+recursion as delivered. It needs 1,166 field bits a band against release
+1.1's band set of 448, so the band set was planned again around it: a
+coefficient macro now holds six bands of 20 words instead of 16 of eight (see
+"Band set"). The adopted loop is the three-past-cycle structure with a band
+design that also holds the notch (last row of the first table). Its figures
+per band are in "Noise transfer, in-band noise and notch depth".
+
+A fifth zero would show little in the figures as the loop is built. The
+second digit is shaped only by the first-order comb and the remainder not at
+all, and together they put a floor of -39.6 dB under every band. Lowering
+that floor means carrying the second digit through the taps as well, eight
+more operands in the quantizer sum.
 
 Pipeline and control
 ~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +742,9 @@ Pipeline and control
        left over for the next group, valid
    * - 2
      - end of ``t + 1``
-     - loop: error digits (five copies), far terms, and per code the integer
-       bits of the two carry-save rows of the sum with the carry out of the
-       fraction
+     - loop: error digits (five copies), far term and far partial sums, and
+       per code the integer bits of the two carry-save rows of the sum with
+       the carry out of the fraction
    * - 3
      - end of ``t + 2``
      - code levels added out and saturated
@@ -706,17 +761,52 @@ sits ahead of the input register and not in the loop. The loop runs one cycle
 after the input register, and the codes, not the samples, carry the remaining
 latency. The band fields are registered from ``fields_next`` at the end of the
 cycle in which ``fields_apply`` is high, so the group that was at the input in
-that cycle is the first to use them in the loop. The far terms it adds were
-computed one cycle earlier with the previous band's taps, as in the model.
-The 428 field registers and the 352 stored triples sit behind the project's
-clock gate (``clock_gate``, enabled by ``fields_apply``, with ``scan_en``
-forcing the clock on), because they load once per band and would otherwise
-need a multiplexer each and a clock edge every cycle.
+that cycle is the first to use them in the loop. The 1,180 field registers and
+the stored triples of every tap (352 bits for the near taps, 1,056 for the far
+ones) sit behind the project's clock gate (``clock_gate``, enabled by
+``fields_apply``, with ``scan_en`` forcing the clock on), because they load
+once per band and would otherwise need a multiplexer each and a clock edge
+every cycle.
 
-A cycle whose group is invalid clears the error digits, the far terms and the
-input carry, and its codes leave as the idle code (all zero). The reference
-model is reset for such a group. After reset the output register holds the
-idle code and the feedback is held at zero until a band is applied.
+The far taps are summed in transposed form, one registered stage per cycle
+back. In loop cycle ``n`` the fifth copy of the digit registers holds the
+first and second digits of cycle ``n - 1``, and at the end of the cycle each
+slot and part loads
+
+.. code-block:: text
+
+   far[s] <= sum over s' of b_2[s,s'] d[s',n-1]/8 - k_2 c[s,n-1]/32 + p3[s]
+   p3[s]  <= sum over s' of b_3[s,s'] d[s',n-1]/8 + p4[s]
+   p4[s]  <= sum over s' of b_4[s,s'] d[s',n-1]/8
+
+with the taps in force in cycle ``n``. ``far`` is the quantizer's far operand
+in cycle ``n + 1``. A product of lag ``c`` cycles that reaches loop cycle ``m``
+is therefore formed in cycle ``m - c + 1``. The lag-two stage sums ten
+products and one registered operand, the others eight products and one
+operand, and none of it feeds back. Each stage keeps its result in
+carry-save form, as two rows whose sum carries a fixed offset, so no stage has
+a carry-propagate adder. Every product enters in offset binary, so no row is
+negative and the rows never wrap. A cleared register holds its offset, and
+the quantizer's constant takes off the far term's offset. The fifth copy
+drives 96 products of the first digits, so it is buffered within the far
+path, which has time to spare (see "Timing"), and the digit registers at the
+end of the recursion load five copies, as in release 1.1.
+
+The cycle in which ``fields_apply`` is high also clears ``far``, ``p3`` and
+``p4``, and keeps the digits. The first group of a new band therefore has no
+far part, and the next three groups' far parts leave out the digits of more
+than one group before the switch. Every product that reaches a group from the
+first on is formed with the new band's fields, and each of those groups uses a
+subset of the new band's taps, so it stays within the new band's feedback
+bound. A mix of the old band's far taps with the new band's near taps could
+reach 4.2 steps on the catalogue (band 7 to band 12), past the 3.5 that a
+full-scale input leaves.
+
+A cycle whose group is invalid clears the error digits, the far terms, the far
+partial sums and the input carry, and its codes leave as the idle code (all
+zero). The next valid group therefore starts from the zero state, and the
+reference model is reset for such a group. After reset the output register
+holds the idle code and the feedback is held at zero until a band is applied.
 
 Timing
 ~~~~~~
@@ -728,23 +818,30 @@ the ten fractional bits and the digit logic, back to the digit registers.
 Each first digit is held as a one-hot line per nonzero value and two flags for
 its sign. A term is then a single and-or of the stored multiples (one, two,
 three and four times the tap) and of their inverses, and an inverted term
-carries one into the sum. The triple of every near tap is computed from
+carries one into the sum. The triple of every tap is computed from
 ``fields_next`` and stored with the tap, because the first group of a band uses
-it in the cycle after the fields are loaded.
+the near triples, and the far stages the far ones, in the cycle after the
+fields are loaded.
 
-The thirteen operands are the input with the rounding and offset constant, the
-far term, a count of the inverted terms' carries and the requantization carry,
-eight near terms and two comb terms. The three operands that come from
-registers are combined first, so the ten terms pass through five levels of 3:2
-counters. The integer bits of the sum leave the loop in carry-save form and are
-added out and saturated one stage later. The far terms are computed one cycle
-ahead and enter the sum as one registered operand.
+The fourteen operands are the input with the rounding and offset constant, the
+far term's two rows, a count of the inverted terms' carries and the
+requantization carry, eight near terms and two comb terms. The four operands
+that come from registers are combined first, in parallel with the tap
+selection, so the ten terms pass through five levels of 3:2 counters as in
+release 1.1. The integer bits of the sum leave the loop in carry-save form and are
+added out and saturated one stage later. The far terms are summed ahead and
+enter the sum as two registered rows, so the fourth-order loop has the same
+recursion as the second-order one, one bit wider.
 
 Every quantizer keeps its own copy of the digit registers of all four slots,
-and the far terms have a fifth copy, so a digit register drives about 25 gate
-inputs. The copies load every cycle and are masked by a registered copy of the
-loop-open flag after the register. The clear of an invalid group therefore
-adds no gate at the end of the loop.
+and the far stages have a fifth copy. The quantizers' copies load every cycle
+and are masked by a registered copy of the loop-open flag after the register.
+The clear of an invalid group therefore adds no gate at the end of the loop.
+The fifth copy is not masked. Instead ``far``, ``p3`` and ``p4`` are also
+cleared in the cycle after a closed one, when the copy holds digits of a
+closed cycle, which gives the same result, since a stage fed by those digits
+also has cleared operands. The mask would have put an and-gate on each of the
+copy's outputs, ahead of its 96 products.
 
 .. list-table:: Loop path at SS, 0.63 V, 5% derate, 27 ps uncertainty (run 9, after repair)
    :header-rows: 1
@@ -775,6 +872,33 @@ adds no gate at the end of the loop.
      - 856
 
 The run record for the modulator placed alone gives the reports.
+
+The far stages are not recursive and start from registers: the fifth digit
+copy, the stored taps and triples, and the partial sum of the stage before.
+
+.. list-table:: Far stage path at SS, budget
+   :header-rows: 1
+
+   * - step
+     - budget ps
+   * - clock to output of the digit copy and its buffer tree to 96 products
+     - 200
+   * - tap selection
+     - 120
+   * - ten products, their carries and the partial sum's two rows, to two
+       rows (five levels of 3:2 counters)
+     - 300
+   * - setup
+     - 25
+   * - total against 862 ps
+     - 645
+
+The first synthesis kept each stage's result as one number. The stage then
+missed by 104.4 ps at synthesis (950 ps against 845 ps), about 330 ps of it in
+the masked digit copy and its fanout and 230 ps in the 16-bit carry-propagate
+adder, so the stages now keep two rows and the copy is not masked. At
+synthesis the far stage then has +208 ps and the recursion +76.2 ps (release
+1.1's RTL on the same flow: +85.2 ps), with ideal clocks and wires.
 
 Cells
 ~~~~~

@@ -1,5 +1,64 @@
 `timescale 1ns/1ps
 
+// what the macro pins and the clock gates do, kept by probes bound into the macro model and
+// the clock gate wrapper, so the bench needs no names inside the store
+package config_probe;
+  longint cycle = 0;
+  int     probes = 0;
+
+  typedef struct {
+    longint cycle;
+    int     where;
+    bit     write;
+    int     address;
+  } macro_access_t;
+
+  typedef struct {
+    longint cycle;
+    int     where;
+  } gate_pulse_t;
+
+  macro_access_t macro_accesses [$];
+  gate_pulse_t   gate_pulses [$];
+endpackage
+
+// pins looked at in the middle of the cycle in which the macro samples them
+module macro_probe (
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [6:0] addr_in
+);
+  int where;
+
+  initial where = config_probe::probes++;
+
+  always @(negedge clk) begin
+    if (ce_in === 1'b1) begin
+      config_probe::macro_accesses.push_back('{config_probe::cycle, where, we_in, int'(addr_in)});
+    end
+  end
+endmodule
+
+// an enable high in the middle of a cycle gives a gated edge at the end of it
+module gate_probe (
+  input logic clk,
+  input logic enable
+);
+  int where;
+
+  initial where = config_probe::probes++;
+
+  always @(negedge clk) begin
+    if (enable === 1'b1) begin
+      config_probe::gate_pulses.push_back('{config_probe::cycle, where});
+    end
+  end
+endmodule
+
+bind fakeram7_128x64 macro_probe u_macro_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind clock_gate gate_probe u_gate_probe (.clk(clk), .enable(enable));
+
 module config_tb;
 
   localparam real HclkHalf = 1.25;
@@ -17,6 +76,12 @@ module config_tb;
   localparam logic [15:0] AddressStore = 16'h010C;
   localparam logic [15:0] AddressCoefficient = 16'h1000;
   localparam logic [15:0] AddressTable = 16'h4000;
+
+  localparam int BandWords = 20;
+  localparam int StoreBands = 6;
+  localparam int StoreWords = 128;
+  localparam int SpareWord = 120;
+  localparam int FieldBits = 1180;
 
   // clocks and resets
   logic hclk = 1'b0;
@@ -95,7 +160,7 @@ module config_tb;
   logic [7:0]   multiframe_count = '0;
   logic         multiframe_boundary;
   logic [31:0]  nco_frequency;
-  logic [447:0] loop_fields;
+  logic [FieldBits-1:0] loop_fields;
   logic         loop_fields_apply;
   logic         store_valid;
   logic         band_in_force;
@@ -188,10 +253,15 @@ module config_tb;
     .store_busy         (store_busy)
   );
 
-  // multiframe counter as the alignment unit keeps it
+  // multiframe counter as the alignment unit keeps it, and the bench's cycle count
+  longint core_cycle = 0;
+
   always_ff @(posedge core_clk) begin
     multiframe_count <= multiframe_count + 8'd1;
+    core_cycle <= core_cycle + 1;
   end
+
+  always @(core_cycle) config_probe::cycle = core_cycle;
 
   assign multiframe_boundary = multiframe_count == 8'd0;
 
@@ -436,25 +506,35 @@ module config_tb;
             8'(seed + 1), 4'(word), 4'(band), 16'h3C5A ^ 16'(seed * 71 + band * 29 + word * 3)};
   endfunction
 
+  // band is a store band, 0 to 5, or 6 for the spare words
   function automatic logic [15:0] coefficient_address(input int band, input int word, input bit upper);
-    return AddressCoefficient + 16'(64 * band + 8 * word + (upper ? 4 : 0));
+    return AddressCoefficient + 16'(8 * (BandWords * band + word) + (upper ? 4 : 0));
   endfunction
 
   task automatic write_store_word(input int band, input int word, input logic [63:0] value);
     write_expect(coefficient_address(band, word, 1'b0), value[31:0], 1'b0);
     write_expect(coefficient_address(band, word, 1'b1), value[63:32], 1'b0);
-    expected_shadow[8 * band + word] = value;
+    expected_shadow[BandWords * band + word] = value;
   endtask
 
   task automatic write_band(input int band, input int seed);
-    for (int word = 0; word < 8; word++) begin
+    for (int word = 0; word < BandWords; word++) begin
       write_store_word(band, word, word_value(band, word, seed));
     end
   endtask
 
+  task automatic write_spare(input int seed, input int words);
+    for (int word = 0; word < words; word++) begin
+      write_store_word(StoreBands, word, word_value(StoreBands, word, seed));
+    end
+  endtask
+
+  bit active_expected = 1'b0;
+
   task automatic swap_expect(input logic error_expected);
     write_expect(AddressStore, 32'd1, error_expected);
     if (!error_expected) begin
+      active_expected = !active_expected;
       foreach (expected_shadow[index]) begin
         expected_active[index] = expected_shadow[index];
       end
@@ -467,34 +547,38 @@ module config_tb;
   endtask
 
   task automatic load_whole_store(input int seed);
-    for (int band = 0; band < 16; band++) begin
+    for (int band = 0; band < StoreBands; band++) begin
       write_band(band, seed);
     end
+    write_spare(seed, StoreWords - SpareWord);
   endtask
 
   // band switch timing
   int           switch_count = 0;
   int           apply_count = 0;
+  longint       apply_cycle = -1;
   logic [31:0]  last_frequency = '0;
-  logic [447:0] fields_before = '0;
-  int           overlap_cycles = 0;
+  logic [FieldBits-1:0] fields_before = '0;
+  int           fields_stable_cycles = 0;
+  longint       frequency_cycle = -1;
 
   always @(posedge core_clk) begin
     #0.05;
     if (core_reset_n && nco_frequency !== last_frequency) begin
       check(multiframe_count == 8'd0, $sformatf("frequency changes in count %0d", multiframe_count));
       switch_count++;
+      frequency_cycle = core_cycle;
     end
     last_frequency = nco_frequency;
+    fields_stable_cycles = loop_fields === fields_before ? fields_stable_cycles + 1 : 0;
     if (loop_fields_apply === 1'b1) begin
       check(multiframe_count == 8'd6, $sformatf("loop_fields_apply in count %0d", multiframe_count));
-      check(loop_fields == fields_before, "loop fields stable the cycle before the apply");
+      check(fields_stable_cycles >= 6, $sformatf("loop fields steady from the boundary to the apply (%0d cycles)",
+                                                 fields_stable_cycles));
       apply_count++;
+      apply_cycle = core_cycle;
     end
     fields_before = loop_fields;
-    if (u_config.u_store.prefetch_reading && u_config.u_store.copy_reading) begin
-      overlap_cycles++;
-    end
   end
 
   // what reaches the datapath between a core reset and the first switch after it
@@ -516,29 +600,117 @@ module config_tb;
     end
   end
 
-  function automatic logic [447:0] band_fields(input int band);
-    logic [447:0] fields;
-    for (int word = 1; word < 8; word++) begin
-      fields[(word - 1) * 64 +: 64] = expected_active[8 * band + word];
+  // the 1,180 field bits of words 1 to 19 in use; bits 28 to 63 of word 19 are reserved
+  function automatic logic [FieldBits-1:0] band_fields(input int band);
+    logic [64 * (BandWords - 1) - 1:0] fields;
+    for (int word = 1; word < BandWords; word++) begin
+      fields[(word - 1) * 64 +: 64] = expected_active[BandWords * band + word];
     end
-    return fields;
+    return fields[FieldBits-1:0];
   endfunction
 
-  // waits for the next applied switch and checks the band's words
+  // STORE.busy cycles of the last swap
+  longint busy_rise = -1;
+  longint busy_cycles = 0;
+  logic   busy_before = 1'b0;
+  bit     busy_in_prefetch = 1'b0;
+
+  always @(posedge core_clk) begin
+    #0.05;
+    if (store_busy === 1'b1 && !busy_before) begin
+      busy_rise = core_cycle;
+    end
+    if (store_busy !== 1'b1 && busy_before) begin
+      busy_cycles = core_cycle - busy_rise;
+    end
+    busy_before = store_busy === 1'b1;
+  end
+
+  // The prefetch of the switch applied at boundary B started at P = B - 256. A read issued in
+  // cycle t is on the macro pins in t + 1 and gives its word in t + 2, so word w, issued in
+  // P + 1 + w, is on the pins in P + 2 + w and is loaded into its staging register at the end
+  // of P + 3 + w through its own clock gate.
+  task automatic check_prefetch(input int band, input longint boundary);
+    longint start;
+    int     macro;
+    int     found;
+    int     pulses;
+    bit     seen [int];
+    start = boundary - 256;
+    check(start % 256 == 0, $sformatf("prefetch of band %0d starts at count 0", band));
+
+    // the active macro is the one that the first word is read from
+    macro = -1;
+    foreach (config_probe::macro_accesses[index]) begin
+      if (config_probe::macro_accesses[index].cycle == start + 2 && !config_probe::macro_accesses[index].write
+          && config_probe::macro_accesses[index].address == BandWords * band) begin
+        macro = config_probe::macro_accesses[index].where;
+      end
+    end
+    check(macro >= 0, $sformatf("band %0d prefetch: word 0 read in cycle P+2", band));
+
+    for (int word = 0; word < BandWords; word++) begin
+      found = 0;
+      foreach (config_probe::macro_accesses[index]) begin
+        if (config_probe::macro_accesses[index].cycle == start + 2 + word) begin
+          if (config_probe::macro_accesses[index].where == macro) begin
+            found++;
+            check(!config_probe::macro_accesses[index].write
+                  && config_probe::macro_accesses[index].address == BandWords * band + word,
+                  $sformatf("band %0d prefetch: cycle P+%0d reads macro word %0d (write %0b), expected a read of word %0d",
+                            band, 2 + word, config_probe::macro_accesses[index].address,
+                            config_probe::macro_accesses[index].write, BandWords * band + word));
+          end
+        end
+      end
+      check(found == 1, $sformatf("band %0d prefetch: %0d reads of the active macro in cycle P+%0d", band, found, 2 + word));
+    end
+    foreach (config_probe::macro_accesses[index]) begin
+      if (config_probe::macro_accesses[index].cycle == start + 2 + BandWords
+          && config_probe::macro_accesses[index].where == macro
+          && config_probe::macro_accesses[index].address == BandWords * band + BandWords) begin
+        check(1'b0, $sformatf("band %0d prefetch reads a 21st word", band));
+      end
+    end
+
+    pulses = 0;
+    foreach (config_probe::gate_pulses[index]) begin
+      if (config_probe::gate_pulses[index].cycle >= start && config_probe::gate_pulses[index].cycle < start + 40) begin
+        pulses++;
+        check(config_probe::gate_pulses[index].cycle >= start + 3 && config_probe::gate_pulses[index].cycle <= start + 22,
+              $sformatf("band %0d prefetch: staging clock gate enabled in cycle P+%0d", band,
+                        config_probe::gate_pulses[index].cycle - start));
+        check(!seen.exists(config_probe::gate_pulses[index].where),
+              $sformatf("band %0d prefetch: clock gate %0d enabled twice", band, config_probe::gate_pulses[index].where));
+        seen[config_probe::gate_pulses[index].where] = 1'b1;
+      end
+    end
+    check(pulses == BandWords, $sformatf("band %0d prefetch: %0d staging loads, expected %0d", band, pulses, BandWords));
+  endtask
+
+  // waits for the next applied switch and checks the band's words and the cycles
   task automatic expect_switch(input int band, input int timeout);
     int start_count;
     int waited;
+    logic [31:0] previous;
     start_count = apply_count;
     waited = 0;
+    previous = nco_frequency;
     while (apply_count == start_count && waited < timeout) begin
       @(posedge core_clk);
       #0.1;
       waited++;
     end
     check(waited < timeout, $sformatf("switch to band %0d applied", band));
-    check(nco_frequency == expected_active[8 * band][31:0],
+    if (waited >= timeout) return;
+    if (expected_active[BandWords * band][31:0] != previous) begin
+      check(frequency_cycle == apply_cycle - 6,
+            $sformatf("band %0d: frequency word in force at %0d, loop_fields_apply at %0d", band, frequency_cycle, apply_cycle));
+    end
+    check(nco_frequency == expected_active[BandWords * band][31:0],
           $sformatf("frequency word of band %0d: %h", band, nco_frequency));
     check(loop_fields == band_fields(band), $sformatf("loop fields of band %0d", band));
+    check_prefetch(band, apply_cycle - 6);
   endtask
 
   // a write whose data phase meets the address phase of a read
@@ -855,23 +1027,20 @@ module config_tb;
     logic [63:0] value;
     int          apply_before;
 
-    // the first swap needs every shadow word
+    // the first swap needs every shadow word, the spare words 120 to 127 included
     read_expect(AddressState, 32'h00);
-    for (int band = 0; band < 16; band++) begin
-      for (int word = 0; word < 8; word++) begin
-        if (band != 15 || word != 7) begin
-          write_store_word(band, word, word_value(band, word, 1));
-        end
-      end
+    for (int band = 0; band < StoreBands; band++) begin
+      write_band(band, 1);
     end
+    write_spare(1, StoreWords - SpareWord - 1);
     swap_expect(1'b1);
     read_expect(AddressStore, 32'd0);
 
     // a lower half alone changes nothing in the macro
-    write_expect(coefficient_address(15, 7, 1'b0), 32'h1111_2222, 1'b0);
+    write_expect(coefficient_address(StoreBands, 7, 1'b0), 32'h1111_2222, 1'b0);
     swap_expect(1'b1);
-    write_store_word(15, 7, word_value(15, 7, 1));
-    read_store_word(15, 7, word_value(15, 7, 1));
+    write_store_word(StoreBands, 7, word_value(StoreBands, 7, 1));
+    read_store_word(StoreBands, 7, word_value(StoreBands, 7, 1));
     write_expect(coefficient_address(4, 4, 1'b0), 32'hDEAD_BEEF, 1'b0);
     read_store_word(4, 4, word_value(4, 4, 1));
     write_expect(coefficient_address(4, 4, 1'b0), word_value(4, 4, 1)[31:0], 1'b0);
@@ -880,11 +1049,16 @@ module config_tb;
     hclk_cycles(4);
     read_expect(AddressState, 32'h04);
 
-    // copy-back: the new shadow holds the new active table
-    for (int band = 0; band < 16; band += 5) begin
-      for (int word = 0; word < 8; word += 3) begin
+    // copy-back: the new shadow holds the new active table, first and last words included
+    for (int band = 0; band < StoreBands; band++) begin
+      for (int word = band % 3; word < BandWords; word += 3) begin
         read_store_word(band, word, word_value(band, word, 1));
       end
+    end
+    read_store_word(0, 0, word_value(0, 0, 1));
+    read_store_word(5, 19, word_value(5, 19, 1));
+    for (int word = 0; word < StoreWords - SpareWord; word++) begin
+      read_store_word(StoreBands, word, word_value(StoreBands, word, 1));
     end
 
     // DR-7: band 3, swap, band 5, swap, then switch to band 3
@@ -895,6 +1069,7 @@ module config_tb;
     swap_expect(1'b0);
     read_expect(AddressStore, 32'b110);
     read_store_word(3, 1, word_value(3, 1, 2));
+    read_store_word(3, 19, word_value(3, 19, 2));
     write_expect(AddressBand, 32'd3, 1'b0);
     expect_switch(3, 800);
     read_expect(AddressBand, 32'h033);
@@ -903,17 +1078,17 @@ module config_tb;
     read_expect(AddressBand, 32'h055);
 
     // review case 3: a core reset alone in the middle of editing band 3, with
-    // a switch to band 9 pending and the core registers off their reset values
+    // a switch to band 4 pending and the core registers off their reset values
     for (int word = 0; word < 4; word++) begin
       write_store_word(3, word, word_value(3, word, 4));
     end
     write_expect(AddressRelease, 32'h47, 1'b0);
     write_expect(AddressNco, 32'd1, 1'b0);
     write_expect(coefficient_address(2, 2, 1'b0), 32'h1357_9BDF, 1'b0);
-    write_expect(AddressBand, 32'd9, 1'b0);
-    read_expect(AddressBand, 32'h159);
+    write_expect(AddressBand, 32'd4, 1'b0);
+    read_expect(AddressBand, 32'h154);
     read_expect(AddressStore, 32'b110);
-    check(nco_frequency == expected_active[8 * 5][31:0] && band_in_force === 1'b1, "band 5 in force before the reset");
+    check(nco_frequency == expected_active[BandWords * 5][31:0] && band_in_force === 1'b1, "band 5 in force before the reset");
     apply_before = apply_count;
     core_reset_pulse(3);
     watch_after_reset = 1'b1;
@@ -932,18 +1107,23 @@ module config_tb;
 
     // the shadow is macro 1 again, which held the active table, and the held
     // lower half is kept
-    read_store_word(3, 0, expected_active[8 * 3]);
-    read_store_word(3, 5, expected_active[8 * 3 + 5]);
+    read_store_word(3, 0, expected_active[BandWords * 3]);
+    read_store_word(3, 5, expected_active[BandWords * 3 + 5]);
     value = {word_value(2, 2, 6)[63:32], 32'h1357_9BDF};
     write_expect(coefficient_address(2, 2, 1'b1), value[63:32], 1'b0);
     read_store_word(2, 2, value);
 
-    // the first swap needs every word again; no switch without a request
-    for (int word = 4; word < 8; word++) begin
+    // the first swap needs every word again, and every band word is not enough
+    // while a spare word is unwritten; no switch without a request
+    for (int word = 4; word < BandWords; word++) begin
       write_store_word(3, word, word_value(3, word, 4));
     end
     swap_expect(1'b1);
-    load_whole_store(5);
+    for (int band = 0; band < StoreBands; band++) begin
+      write_band(band, 5);
+    end
+    swap_expect(1'b1);
+    write_spare(5, StoreWords - SpareWord);
     swap_expect(1'b0);
     read_expect(AddressStore, 32'b110);
     core_cycles(600);
@@ -962,61 +1142,107 @@ module config_tb;
     read_expect(AddressState, 32'h04);
   endtask
 
+  // BAND requests of 6 to 15 get ERROR and leave BAND and the switch as they were
+  task automatic refused_requests(input logic [31:0] band_value);
+    for (int request = 6; request < 16; request++) begin
+      write_expect(AddressBand, 32'(request), 1'b1);
+    end
+    write_expect(AddressBand, 32'hFFFF_FFF6, 1'b1);
+    read_expect(AddressBand, band_value);
+  endtask
+
   // band switch timing and ordering
   task automatic test_band();
     logic [31:0] data;
     logic        error;
+    longint      plain_busy;
+    int          apply_before;
 
     check(nco_frequency == 32'd0 && band_in_force === 1'b0, "no band in force after reset");
+    refused_requests(32'h000);
 
     // a request before the first swap waits for it
-    write_expect(AddressBand, 32'd6, 1'b0);
-    read_expect(AddressBand, 32'h106);
+    write_expect(AddressBand, 32'd2, 1'b0);
+    read_expect(AddressBand, 32'h102);
+    refused_requests(32'h102);
     load_whole_store(6);
     core_cycles(600);
     check(switch_count == 0, "no switch while the store is invalid");
     swap_expect(1'b0);
-    expect_switch(6, 900);
-    read_expect(AddressBand, 32'h066);
+    expect_switch(2, 900);
+    read_expect(AddressBand, 32'h022);
+    refused_requests(32'h022);
 
-    // a second request replaces a waiting one
+    // a plain swap with no switch pending, for the length of its copy
+    wait (multiframe_count == 8'd10);
+    swap_expect(1'b0);
+    read_expect(AddressStore, {29'd0, active_expected, 2'b10});
+    plain_busy = busy_cycles;
+
+    // a second request replaces a waiting one; a refused one does not
     @(posedge core_clk);
     wait (multiframe_count == 8'd40);
     write_expect(AddressBand, 32'd1, 1'b0);
-    write_expect(AddressBand, 32'd2, 1'b0);
-    expect_switch(2, 900);
-    read_expect(AddressBand, 32'h022);
+    write_expect(AddressBand, 32'd4, 1'b0);
+    write_expect(AddressBand, 32'd9, 1'b1);
+    read_expect(AddressBand, 32'h124);
+    expect_switch(4, 900);
+    read_expect(AddressBand, 32'h044);
 
-    // a request during a prefetch waits for the switch to be applied
-    write_expect(AddressBand, 32'd7, 1'b0);
+    // a request during a prefetch waits for the switch to be applied; a refused one
+    // during the prefetch leaves both as they were
+    write_expect(AddressBand, 32'd5, 1'b0);
     wait (multiframe_count == 8'd2);
-    write_expect(AddressBand, 32'd8, 1'b0);
-    read_expect(AddressBand, 32'h128);
-    expect_switch(7, 900);
-    expect_switch(8, 900);
-    read_expect(AddressBand, 32'h088);
+    write_expect(AddressBand, 32'd3, 1'b0);
+    write_expect(AddressBand, 32'd12, 1'b1);
+    read_expect(AddressBand, 32'h143);
+    expect_switch(5, 900);
+    expect_switch(3, 900);
+    read_expect(AddressBand, 32'h033);
+    apply_before = apply_count;
+    core_cycles(600);
+    check(apply_count == apply_before, "no switch after the queued one");
 
     // a swap while a switch is pending happens after the switch
-    write_band(9, 7);
-    write_expect(AddressBand, 32'd9, 1'b0);
+    write_band(5, 7);
+    write_expect(AddressBand, 32'd5, 1'b0);
     write_expect(AddressStore, 32'd1, 1'b0);
     hclk_cycles(4);
     read_expect(AddressState, 32'h0C);
-    read_expect(AddressStore, 32'b010);
+    active_expected = !active_expected;
+    read_expect(AddressStore, {29'd0, active_expected, 2'b10});
     foreach (expected_shadow[index]) begin
       expected_active[index] = expected_shadow[index];
     end
-    check(nco_frequency == word_value(9, 0, 6)[31:0], "switch used the table active before the swap");
-    write_expect(AddressBand, 32'd9, 1'b0);
-    expect_switch(9, 900);
+    check(nco_frequency == word_value(5, 0, 6)[31:0], "switch used the table active before the swap");
+    write_expect(AddressBand, 32'd5, 1'b0);
+    expect_switch(5, 900);
 
-    // a prefetch during a copy
-    wait (multiframe_count == 8'd100);
+    // A plain swap's copy takes the macro's 128 words and the read latency. Here the swap's
+    // copy starts near count 180 and the prefetch at count 0 falls inside it; the prefetch
+    // goes first, so the copy is longer by exactly the prefetch's 20 reads.
+    write_band(0, 8);
+    write_band(4, 8);
+    write_spare(8, 2);
+    wait (multiframe_count == 8'd150);
     swap_expect(1'b0);
-    write_expect(AddressBand, 32'd10, 1'b0);
-    expect_switch(10, 900);
-    check(overlap_cycles > 0, "prefetch met the copy");
-    read_expect(AddressStore, 32'b110);
+    write_expect(AddressBand, 32'd4, 1'b0);
+    read_word(AddressBand, data, error);
+    check(!error && data == 32'h154, $sformatf("BAND %h while the copy runs", data));
+    check(busy_before, "the copy still runs at the band request");
+    expect_switch(4, 900);
+    check(busy_rise < apply_cycle - 6 - 256 && busy_rise + busy_cycles > apply_cycle - 6 - 256 + 22,
+          $sformatf("the prefetch at %0d falls inside the copy from %0d to %0d", apply_cycle - 6 - 256, busy_rise,
+                    busy_rise + busy_cycles));
+    check(busy_cycles == plain_busy + BandWords,
+          $sformatf("copy met by the prefetch takes %0d cycles, a plain one %0d", busy_cycles, plain_busy));
+    for (int word = 0; word < BandWords; word++) begin
+      read_store_word(0, word, word_value(0, word, 8));
+      read_store_word(4, word, word_value(4, word, 8));
+    end
+    read_store_word(StoreBands, 0, word_value(StoreBands, 0, 8));
+    read_store_word(StoreBands, 7, word_value(StoreBands, 7, 6));
+    read_expect(AddressStore, {29'd0, active_expected, 2'b10});
     read_word(AddressBand, data, error);
     check(!error && data[8] == 1'b0, "no switch pending");
   endtask

@@ -3,6 +3,10 @@ module datapath_tb;
   localparam int Depth = 1 << 13;
   localparam int MixerStart = 6 + 5;
   localparam int Latency = 6 + 5 + 6;
+  localparam int CodeLatency = 6;
+  localparam int FieldBits = 1180;
+  localparam int FieldWords = 19;
+  localparam int FieldSets = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -69,6 +73,28 @@ module datapath_tb;
     .out_q           (mixed_q)
   );
 
+  // the modulator alone, on its own vectors
+  logic                 loop_valid = 1'b0;
+  logic [3:0][15:0]     loop_i = '0;
+  logic [3:0][15:0]     loop_q = '0;
+  logic [FieldBits-1:0] loop_fields = '0;
+  logic                 loop_apply = 1'b0;
+  logic [15:0]          code_i;
+  logic [15:0]          code_q;
+
+  modulator u_modulator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .in_valid    (loop_valid),
+    .in_i        (loop_i),
+    .in_q        (loop_q),
+    .fields_next (loop_fields),
+    .fields_apply(loop_apply),
+    .dac_i       (code_i),
+    .dac_q       (code_q)
+  );
+
   logic [31:0] count [1];
   logic [31:0] table_vector [256];
   logic [0:0]  valid_vector [Depth];
@@ -82,10 +108,85 @@ module datapath_tb;
   int    errors = 0;
   int    compared = 0;
 
+  logic [0:0]  apply_vector [Depth];
+  logic [7:0]  select_vector [Depth];
+  logic [63:0] set_words [FieldSets * FieldWords];
+  logic [63:0] loop_i_vector [Depth];
+  logic [63:0] loop_q_vector [Depth];
+  logic [31:0] code_vector [Depth];
+
+  function automatic logic [FieldBits-1:0] field_set(input int index);
+    logic [64 * FieldWords - 1:0] words;
+    for (int word = 0; word < FieldWords; word++) begin
+      words[64 * word +: 64] = set_words[FieldWords * index + word];
+    end
+    return words[FieldBits-1:0];
+  endfunction
+
+  // codes of the group at the input in cycle t leave the output register at the end of t + 5
+  task automatic run_modulator();
+    int idle;
+    int active;
+    $readmemh({path, "/count.hex"}, count);
+    $readmemh({path, "/in_valid.hex"}, valid_vector);
+    $readmemh({path, "/in_i.hex"}, loop_i_vector);
+    $readmemh({path, "/in_q.hex"}, loop_q_vector);
+    $readmemh({path, "/apply.hex"}, apply_vector);
+    $readmemh({path, "/select.hex"}, select_vector);
+    $readmemh({path, "/sets.hex"}, set_words);
+    $readmemh({path, "/codes.hex"}, code_vector);
+    idle = 0;
+    active = 0;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    for (int cycle = 0; cycle < int'(count[0]) + CodeLatency; cycle++) begin
+      @(negedge clk);
+      if (cycle >= CodeLatency) begin
+        int k;
+        k = cycle - CodeLatency;
+        compared++;
+        if (code_vector[k] == 32'd0) idle++;
+        else active++;
+        if ({code_q, code_i} !== code_vector[k]) begin
+          errors++;
+          if (errors < 10) begin
+            $display("mismatch at %0d (valid %b, set %0d): dac_q %h dac_i %h, expected %h %h", k, valid_vector[k],
+                     select_vector[k], code_q, code_i, code_vector[k][31:16], code_vector[k][15:0]);
+          end
+        end
+      end
+      if (cycle < int'(count[0])) begin
+        loop_valid = valid_vector[cycle][0];
+        loop_i = loop_i_vector[cycle];
+        loop_q = loop_q_vector[cycle];
+        loop_apply = apply_vector[cycle][0];
+        loop_fields = field_set(int'(select_vector[cycle]));
+      end else begin
+        loop_valid = 1'b0;
+        loop_i = '0;
+        loop_q = '0;
+        loop_apply = 1'b0;
+      end
+    end
+
+    if (errors == 0 && active > 0 && idle > 0) begin
+      $display("PASS modulator: %0d groups bit-exact (%0d idle)", compared, idle);
+    end else begin
+      $display("FAIL modulator: %0d errors, %0d groups compared, %0d idle", errors, compared, idle);
+    end
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("FAIL datapath: no +vectors");
       $finish;
+    end
+    if ($test$plusargs("modulator")) begin
+      run_modulator();
     end
     $readmemh({path, "/count.hex"}, count);
     $readmemh({path, "/table.hex"}, table_vector);

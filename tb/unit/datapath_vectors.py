@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import halfband  # noqa: E402
+import modulator  # noqa: E402
 import nco  # noqa: E402
 import samarkand  # noqa: E402
 
@@ -147,9 +148,90 @@ def datapath_vectors(root, name, cycles, seed):
     write(folder, "out_q.hex", pack(out_q), 16)
 
 
+def catalogue_fields(cases, band):
+    """Words 1 to 19 of a catalogue band, from the cases' bands.hex (band b word w on line 20b + w)."""
+    with open(os.path.join(cases, "bands.hex")) as handle:
+        words = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+    if len(words) != 16 * (1 + modulator.FIELD_WORDS):
+        raise ValueError("bands.hex holds %d words, not %d" % (len(words), 16 * (1 + modulator.FIELD_WORDS)))
+    return words[(1 + modulator.FIELD_WORDS) * band + 1:(1 + modulator.FIELD_WORDS) * (band + 1)]
+
+
+def random_fields(rng):
+    """Words 1 to 19 with every staged field bit random: taps and comb over their whole range."""
+    bits = 0
+    for word in range(modulator.FIELD_WORDS):
+        bits |= int(rng.integers(0, 1 << 62)) << (64 * word) | int(rng.integers(0, 4)) << (64 * word + 62)
+    bits &= (1 << modulator.STAGED_FIELD_BITS) - 1
+    return [(bits >> (64 * word)) & ((1 << 64) - 1) for word in range(modulator.FIELD_WORDS)]
+
+
+def modulator_vectors(root, name, cases, cycles, seed):
+    """The modulator alone: gaps of 1 to 40 invalid cycles, band applies before, in and right after
+    traffic and inside a gap, catalogue bands and fields drawn over their whole range.
+
+    fields_next carries the set to be applied from six cycles before its apply to two after, as the
+    store's staging registers do from the boundary, and another set at every other time.
+    """
+    rng = np.random.default_rng(seed)
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    sets = [catalogue_fields(cases, 13), catalogue_fields(cases, 3), random_fields(rng), random_fields(rng),
+            random_fields(rng)]
+    idle_set = 4
+
+    valid = np.ones(cycles, dtype=np.int64)
+    valid[:10] = 0
+    for start, length in ((400, 1), (700, 2), (1000, 3), (1300, 4), (1600, 40), (2800, 1), (3000, 1),
+                          (3200, 2), (3499, 1), (4195, 16), (4600, 1), (4602, 1), (4900, 3)):
+        valid[start:start + length] = 0
+    valid[cycles - 10:] = 0
+    applies = {30: 0, 2000: 1, 2600: 2, 3500: 3, 4200: 0, 4901: 1, 5300: 2}
+
+    # full-scale random samples, with two tones at full scale while a catalogue band is in force
+    in_i = rng.integers(-32768, 32768, size=(cycles, 4))
+    in_q = rng.integers(-32768, 32768, size=(cycles, 4))
+    n = np.arange(cycles * 4).reshape(cycles, 4)
+    tone = 32000 * (np.exp(2j * np.pi * (0.021 * n + 0.3)) + np.exp(2j * np.pi * (-0.017 * n + 0.7))) / 2
+    for first, last in ((30, 2600), (4200, 5300)):
+        in_i[first:last] = np.round(tone.real[first:last])
+        in_q[first:last] = np.round(tone.imag[first:last])
+    in_i = in_i * valid[:, None]
+    in_q = in_q * valid[:, None]
+
+    select = np.full(cycles, idle_set, dtype=np.int64)
+    apply = np.zeros(cycles, dtype=np.int64)
+    for cycle, index in applies.items():
+        select[cycle - 6:cycle + 3] = index
+        apply[cycle] = 1
+
+    loop = modulator.Modulator()
+    codes = []
+    for cycle in range(cycles):
+        if apply[cycle]:
+            loop.apply(sets[select[cycle]])
+        if valid[cycle]:
+            group = [(int(in_i[cycle, slot]), int(in_q[cycle, slot])) for slot in range(4)]
+            codes.append(samarkand.pack_codes(loop.step(group)))
+        else:
+            loop.reset()
+            codes.append(0)
+
+    write(folder, "count.hex", [cycles], 8)
+    write(folder, "in_valid.hex", valid, 1)
+    write(folder, "in_i.hex", pack(in_i), 16)
+    write(folder, "in_q.hex", pack(in_q), 16)
+    write(folder, "apply.hex", apply, 1)
+    write(folder, "select.hex", select, 2)
+    write(folder, "sets.hex", [word for words in sets for word in words], 16)
+    write(folder, "codes.hex", codes, 8)
+    return loop.overloads
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/datapath/vectors")
+    parser.add_argument("--cases", default="tests/cases")
     options = parser.parse_args()
     for taps in halfband.FIRST_TAP_COUNTS:
         halfband_vectors(options.out, f"first_{taps}", taps, 3000, taps)
@@ -159,6 +241,8 @@ def main():
     mixer_vectors(options.out, "mixer_sine", nco.table(), 3000, 21)
     mixer_vectors(options.out, "mixer_random", random_table, 3000, 22)
     datapath_vectors(options.out, "datapath", 2000, 23)
+    overloads = modulator_vectors(options.out, "modulator", options.cases, 6000, 24)
+    print(f"modulator vectors: {overloads} saturated code parts")
 
 
 if __name__ == "__main__":
