@@ -219,7 +219,13 @@ Runs
        catalogue band 13 from store band 1 in traffic and the switch to store
        band 3 against the model; table accesses with the oscillator running
        get ERROR, change no entry and leave the codes bit-exact;
-       ``NCO.run`` 0 stops the link without an error
+       ``NCO.run`` 0 stops the link without an error; with the link
+       stopped, a request of store band 5 during the prefetch of store band
+       4 waits behind ``RELEASE``, ``COEF``, ``STORE`` and ``NCO`` accesses
+       whose data name none of the requested bands, and ``BAND.active``
+       reads 4 and then 5; requests of store bands 1 and 2 during the
+       prefetch of band 5 wait likewise, the second replacing the first,
+       and band 2 is applied two multiframes after band 5
      - DR-7, DR-8, R2-3
    * - ``band_switch``
      - traffic on catalogue band 13 (store band 1), a switch to catalogue
@@ -838,6 +844,14 @@ words out while every band word is written; each of those swaps is refused.
 On the fourth-order RTL (the working tree after commit 476573a) every test
 passes: ``registers`` 158 checks, ``first_cycle`` 17, ``bridge`` 1,288,
 ``store`` 1,990, ``band`` 1,769 and ``tables`` 189.
+
+The ``band`` test ends with requests that wait behind a running prefetch
+while ``RELEASE``, ``COEF``, ``STORE`` and ``NCO`` accesses carry data of
+no band in play. Band 1, requested during the prefetch of band 0, is
+applied after it with its own frequency word and loop fields, and of bands
+2 and 5, requested during the prefetch of band 1, band 5 is applied. On the
+working tree after commit c06843a, with this case added, ``band`` passes
+with 2,092 checks.
 
 The ``store`` test ends with a core reset alone, taken in the middle of an edit of
 band 3 while band 5 is in force. Until the interface document stated what

@@ -1331,6 +1331,17 @@ module samarkand_dsm_tb;
     end
   endtask
 
+  // other accesses behind a queued BAND request, the last a write whose data end in 6, no band
+  task automatic band_queue_traffic(input string what);
+    logic [63:0] value;
+    write_register(ReleaseAddress, 32'h0000_00F6, 0, {what, ", RELEASE write"});
+    value = {~shadow_image[5][63:35], 3'd3, ~shadow_image[5][31:3], 3'd7};
+    write_store_word(5, value, {what, ", COEF write"});
+    expect_register(StoreAddress, 32'h2, 32'h0000_0003, {what, ", STORE read"});
+    write_register(ReleaseAddress, 32'(release_point), 0, {what, ", RELEASE restored"});
+    write_register(NcoAddress, 32'h0000_0006, 0, {what, ", NCO write"});
+  endtask
+
   // config run's store: the case's first band in store band 1, a decoy in store band 3 until
   // DR-7 writes the switch's band there, catalogue band b in store band b otherwise
   localparam int CaseStoreBand = 1;
@@ -1561,6 +1572,37 @@ module samarkand_dsm_tb;
     check_table_entry(7, 77, table_entries[77], "entry after a refused write");
     for (int entry = 0; entry < 4; entry++)
       check_table_entry(entry, 100 + entry, table_entries[100 + entry], "entry after a refused write in traffic");
+
+    // A request during a prefetch waits through other accesses and keeps its own band. One
+    // during the prefetch of a queued band waits again, and a second replaces it.
+    multiframe = multiframe_at(cycle) + 2;
+    wait_until(boundary_edge(multiframe - 1) + 64);
+    write_register(BandAddress, 32'h4, 0, "band request 4");
+    wait_until(boundary_edge(multiframe) + 8);
+    write_register(BandAddress, 32'h5, 0, "band request 5 during the prefetch of 4");
+    expect_register(BandAddress, {23'b0, 1'b1, 4'(SwitchStoreBand), 4'h5}, 32'h0000_01FF, "BAND with band 5 queued");
+    band_queue_traffic("band 5 queued");
+    checks++;
+    if (cycle >= boundary_edge(multiframe + 1))
+      fail($sformatf("config: the accesses behind band 5 ended at cycle %0d, after the apply at %0d",
+                     cycle, boundary_edge(multiframe + 1)));
+    wait_until(boundary_edge(multiframe + 1) + 16);
+    expect_register(BandAddress, 32'h145, 32'h0000_01FF, "BAND after the switch to 4, band 5 pending");
+    wait_until(boundary_edge(multiframe + 2) + 8);
+    write_register(BandAddress, 32'h1, 0, "band request 1 during the prefetch of 5");
+    write_register(BandAddress, 32'h2, 0, "band request 2 replacing 1");
+    band_queue_traffic("band 2 queued");
+    checks++;
+    if (cycle >= boundary_edge(multiframe + 3))
+      fail($sformatf("config: the accesses behind band 2 ended at cycle %0d, after the apply at %0d",
+                     cycle, boundary_edge(multiframe + 3)));
+    wait_until(boundary_edge(multiframe + 3) + 16);
+    expect_register(BandAddress, 32'h152, 32'h0000_01FF, "BAND after the queued switch to 5");
+    wait_until(boundary_edge(multiframe + 4) + 16);
+    expect_register(BandAddress, 32'h152, 32'h0000_01FF, "BAND during the prefetch of 2");
+    wait_until(boundary_edge(multiframe + 5) + 16);
+    expect_register(BandAddress, 32'h022, 32'h0000_01FF, "BAND after the switch to 2 that replaced 1");
+
     print_latency_figures(0);
   endtask
 

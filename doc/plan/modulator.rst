@@ -282,9 +282,10 @@ oversampling ratio of 22.5). The notch band is the notch plus and minus 5 MHz.
 In-band noise is the integral of ``S(f)`` over the signal band relative to the
 1/12 of an unshaped quantizer. Notch depth is the mean of ``S`` over the notch
 band relative to the same band's taps designed without a notch. The figures
-below come from ``python3 model/modulator.py`` on the shipped bands. The
-simulated column is the model's own output under a full-scale two-tone input
-(4096 cycles).
+below come from ``python3 model/modulator.py`` on the catalogue (commit
+476573a). The simulated column is the model's own output under the full-scale
+two-tone input (2^16 samples), and release 1.1 is that release's loop on the
+same band.
 
 .. list-table::
    :header-rows: 1
@@ -294,147 +295,173 @@ simulated column is the model's own output under a full-scale two-tone input
      - notch
      - in-band dB
      - simulated dB
+     - release 1.1 dB
      - notch dB
      - peak gain
-     - row sum
+     - bound
    * - 0
      - 0.0500
      - -0.050
+     - -35.31
+     - -35.16
      - -27.9
-     - -28.1
-     - -19.7
-     - 3.46
-     - 6.58
+     - -24.39
+     - 3.40
+     - 3.418
    * - 1
      - 0.0800
      - 0.230
+     - -35.69
+     - -35.54
      - -34.0
-     - -34.0
-     - -18.8
-     - 3.44
-     - 6.33
+     - -20.96
+     - 3.32
+     - 3.453
    * - 2
      - 0.1100
      - -0.040
+     - -35.82
+     - -35.78
      - -34.1
-     - -33.9
-     - -20.3
-     - 3.47
-     - 6.79
+     - -18.14
+     - 3.31
+     - 3.484
    * - 3
      - 0.1400
      - 0.310
+     - -36.65
+     - -36.36
      - -34.3
-     - -34.0
-     - -19.4
-     - 3.05
-     - 6.30
+     - -22.65
+     - 3.12
+     - 3.436
    * - 4
      - 0.1700
      - 0.070
+     - -35.34
+     - -35.36
      - -28.0
-     - -28.6
-     - -19.5
-     - 3.46
-     - 6.80
+     - -24.84
+     - 3.40
+     - 3.436
    * - 5
      - 0.2000
      - -0.150
+     - -36.45
+     - -36.44
      - -35.5
-     - -35.9
-     - -16.2
-     - 2.87
-     - 6.57
+     - -20.40
+     - 3.29
+     - 3.488
    * - 6
      - 0.2300
      - 0.380
+     - -35.91
+     - -35.64
      - -34.4
-     - -34.3
-     - -19.6
-     - 3.47
-     - 6.73
+     - -24.33
+     - 3.71
+     - 3.445
    * - 7
      - 0.2600
      - 0.110
+     - -36.16
+     - -35.74
      - -34.1
-     - -33.8
-     - -20.2
-     - 3.43
-     - 6.50
+     - -19.49
+     - 3.64
+     - 3.469
    * - 8
      - 0.3000
      - 0.460
+     - -36.08
+     - -36.06
      - -34.2
-     - -34.3
-     - -19.2
-     - 3.24
-     - 6.30
+     - -20.03
+     - 3.15
+     - 3.496
    * - 9
      - 0.3400
      - 0.240
+     - -35.51
+     - -35.61
      - -27.9
-     - -27.9
-     - -19.7
-     - 3.46
-     - 6.62
+     - -21.87
+     - 3.39
+     - 3.436
    * - 10
      - 0.3800
      - -0.430
+     - -37.47
+     - -37.20
      - -34.6
-     - -34.2
-     - -22.0
-     - 2.83
-     - 6.33
+     - -20.03
+     - 3.34
+     - 3.490
    * - 11
      - 0.4300
      - 0.270
+     - -36.19
+     - -35.90
      - -34.2
-     - -34.3
-     - -21.4
-     - 3.30
-     - 6.75
+     - -18.53
+     - 3.17
+     - 3.473
    * - 12
      - -0.0700
      - 0.120
+     - -37.32
+     - -37.24
      - -34.9
-     - -35.1
-     - -22.1
-     - 2.92
-     - 6.76
+     - -22.83
+     - 3.27
+     - 3.400
    * - 13
      - -0.1600
      - -0.320
+     - -36.09
+     - -35.97
      - -34.2
-     - -34.4
-     - -19.2
-     - 3.24
-     - 6.50
+     - -18.15
+     - 3.16
+     - 3.484
    * - 14
      - -0.2500
      - -0.090
+     - -36.49
+     - -36.25
      - -34.1
-     - -34.2
-     - -21.5
-     - 3.23
-     - 6.67
+     - -18.76
+     - 3.51
+     - 3.469
    * - 15
      - -0.3600
      - 0.440
+     - -37.60
+     - -37.38
      - -34.8
-     - -34.6
-     - -21.5
-     - 2.87
-     - 6.78
+     - -24.00
+     - 3.33
+     - 3.484
 
-Bands whose notch lies within 0.1 of the carrier (0, 4 and 9) pay about 6 dB
-of in-band noise for it. At -34 dB a full-scale complex tone (4.0 steps) sits
-54 dB above the in-band noise. Each ``G_j`` of the shipped bands has two zeros
-in the signal band, near its edges at a radius of about 0.99, and one at the
-notch. Its other zeros lie outside both bands and hold the gain down. The
-model's sweep fails a band whose in-band noise is above -27 dB, whose notch is
-shallower than -15 dB, whose feedback bound reaches 3.5, that overloads under
-the full-scale input, that has a pole at or outside the unit circle, or that
-has a coefficient of more than three signed powers of two.
+Every ``G_j`` of every band has three zeros in the signal band and one in the
+notch band. The bound after a switch between any two bands of the catalogue is
+that of the new band (at most 3.496 steps). The bands whose notch lies within
+0.1 of the carrier (0, 4 and 9), which lost about 6 dB in band with release
+1.1's loop, are now within 2.3 dB of the others. The smallest gain on release
+1.1 is band 5's, 0.95 dB. At -36 dB a full-scale complex tone (4.0 steps) sits
+about 56 dB above the in-band noise. The second digit and the remainder, which
+no tap shapes, give -37.5 to -39.5 dB in band and -20.9 to -27.6 dB at the
+notch against the design without a notch.
+
+The model's sweep fails a band that misses a target of "Loop order", whose
+simulated in-band noise lies more than 0.6 dB from ``S`` under the two-tone
+input or 1.5 dB under the other two inputs, or whose far operand leaves its
+register's range. The strongest in-band bin lies 8.2 to 12.9 dB above ``S``
+(noise alone gives about 9 to 10 dB at 2^16 samples) and at least 20.9 dB below
+the in-band noise power. One bin stands clearly above the noise statistics,
+band 11 at its carrier under the 7.5% tone (12.9 dB), and is a known weakness
+of the loop; no line threshold is a check.
 
 Loop order
 ~~~~~~~~~~
@@ -562,6 +589,22 @@ designed without a notch.
      - 6.01
      - 0
      - 1,166
+   * - three past cycles with the second comb tap, adopted
+     - 3
+     - -35.3 to -37.6
+     - -18.1 to -24.8
+     - 3.496
+     - 5.94
+     - 0
+     - 1,180
+   * - far taps shared by lag (15 coefficients)
+     - 2 (3 on bands 5 and 15)
+     - -32.3 to -36.4
+     - -8.8 to -21.6
+     - 3.492
+     - 5.84
+     - 0
+     - 572
 
 A zero is counted in the band when it lies within the signal band at a radius
 of 0.9 or more, and the column gives the fewest over the four ``G_j`` and the
@@ -583,86 +626,103 @@ sample.
      - one pole
      - pole pair
      - three past cycles
+     - adopted
    * - 0
      - -27.9 / -19.7
      - -26.5 / -18.6
      - -29.8 / -4.7
      - -36.5 / -19.1
+     - -35.3 / -24.4
    * - 1
      - -34.0 / -18.8
      - -33.2 / -19.1
      - -29.9 / -16.9
      - -36.4 / -18.2
+     - -35.7 / -21.0
    * - 2
      - -34.1 / -20.3
      - -33.2 / -19.0
      - -29.9 / -16.9
      - -36.7 / -18.8
+     - -35.8 / -18.1
    * - 3
      - -34.3 / -19.4
      - -33.6 / -18.1
      - -31.7 / -17.7
      - -37.3 / -17.9
+     - -36.7 / -22.7
    * - 4
      - -28.0 / -19.5
      - -26.6 / -18.4
      - -29.8 / -4.7
      - -36.3 / -19.0
+     - -35.3 / -24.8
    * - 5
      - -35.5 / -16.2
      - -34.9 / -16.1
      - -32.8 / -15.1
      - -37.9 / -15.1
+     - -36.5 / -20.4
    * - 6
      - -34.4 / -19.6
      - -33.5 / -19.4
      - -31.0 / -16.8
      - -37.1 / -18.8
+     - -35.9 / -24.3
    * - 7
      - -34.1 / -20.2
      - -33.4 / -19.0
      - -30.0 / -16.9
      - -37.4 / -18.8
+     - -36.2 / -19.5
    * - 8
      - -34.2 / -19.2
      - -33.6 / -18.0
      - -31.6 / -17.3
      - -36.9 / -18.5
+     - -36.1 / -20.0
    * - 9
      - -27.9 / -19.7
      - -26.6 / -18.5
      - -29.7 / -4.7
      - -36.6 / -19.0
+     - -35.5 / -21.9
    * - 10
      - -34.6 / -22.0
      - -34.0 / -19.7
      - -32.3 / -18.9
      - -37.7 / -18.0
+     - -37.5 / -20.0
    * - 11
      - -34.2 / -21.4
      - -33.2 / -19.1
      - -31.6 / -17.3
      - -37.4 / -18.0
+     - -36.2 / -18.5
    * - 12
      - -34.9 / -22.1
      - -33.9 / -18.8
      - -32.2 / -19.1
      - -37.7 / -18.2
+     - -37.3 / -22.8
    * - 13
      - -34.2 / -19.2
      - -33.5 / -19.1
      - -31.6 / -17.2
      - -37.4 / -18.0
+     - -36.1 / -18.2
    * - 14
      - -34.1 / -21.5
      - -33.3 / -20.5
      - -31.7 / -17.9
      - -37.8 / -18.6
+     - -36.5 / -18.8
    * - 15
      - -34.8 / -21.5
      - -34.1 / -19.5
      - -32.6 / -20.4
      - -37.5 / -19.3
+     - -37.6 / -24.0
 
 The poles give nothing under the bound. A recursion that closes in one cycle
 updates once per cycle, so its denominator is a polynomial in ``z^-4``, and a
@@ -718,7 +778,7 @@ recursion as delivered. It needs 1,166 field bits a band against release
 1.1's band set of 448, so the band set was planned again around it: a
 coefficient macro now holds six bands of 20 words instead of 16 of eight (see
 "Band set"). The adopted loop is the three-past-cycle structure with a band
-design that also holds the notch (last row of the first table). Its figures
+design that also holds the notch (the row "adopted" of the first table). Its figures
 per band are in "Noise transfer, in-band noise and notch depth".
 
 A fifth zero would show little in the figures as the loop is built. The
@@ -903,27 +963,26 @@ synthesis the far stage then has +208 ps and the recursion +76.2 ps (release
 Cells
 ~~~~~
 
-.. list-table:: Cells at synthesis (run 9, ABC delay script, hierarchy kept)
+.. list-table:: Cells at synthesis of the fourth-order loop (commit c06843a, ABC delay script, hierarchy kept)
    :header-rows: 1
 
    * - module
      - cells
      - registers
-   * - ``modulator`` (fields, triples, input, far copy, far terms, codes)
-     - 4,726
-     - 1,281
-   * - ``modulator_far``
-     - 3,609
+   * - ``modulator`` (fields, triples, input, far copy, far rows, codes)
+     - 14,181
+     - 3,865
+   * - ``modulator_far``, lag two, three and four
+     - 6,922, 5,797 and 4,713
      - 0
    * - ``modulator_slot``, each of four
-     - 3,407 to 3,602
-     - 88
+     - 3,601 to 3,743
+     - 97
    * - total
-     - 22,159
-     - 1,633
+     - 46,313
+     - 4,253
 
-The count is well over the plan's estimate of 8,000. Most of it is the
-selections and counters of the eight thirteen-operand sums and the far sums,
-and about 780 of the registers hold the band's taps and triples. The signed
-one-hot digits cost about 4,000 cells over a sign and magnitude form, which
-closes at the same placement 4 ps short (run 8 of the run record).
+Release 1.1's modulator had 21,874 cells and 1,736 registers on the same flow.
+The far stages' 192 products, their counters and the 1,408 stored triples and
+1,180 field registers make up most of the growth. The block as a whole has
+99,182 cells at synthesis against 73,678 for release 1.1.

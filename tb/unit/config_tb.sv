@@ -1151,6 +1151,17 @@ module config_tb;
     read_expect(AddressBand, band_value);
   endtask
 
+  // other accesses behind a queued BAND request, the last a write whose data end in 6, no band
+  task automatic band_queue_accesses();
+    logic [63:0] value;
+    write_expect(AddressRelease, 32'h0000_00F6, 1'b0);
+    read_expect(AddressRelease, 32'h0000_00F6);
+    value = {~expected_shadow[5][63:35], 3'd3, ~expected_shadow[5][31:3], 3'd7};
+    write_store_word(0, 5, value);
+    read_expect(AddressStore, {29'd0, active_expected, 2'b10});
+    write_expect(AddressNco, 32'h0000_0006, 1'b0);
+  endtask
+
   // band switch timing and ordering
   task automatic test_band();
     logic [31:0] data;
@@ -1245,6 +1256,31 @@ module config_tb;
     read_expect(AddressStore, {29'd0, active_expected, 2'b10});
     read_word(AddressBand, data, error);
     check(!error && data[8] == 1'b0, "no switch pending");
+
+    // a request during a prefetch keeps its band through other accesses until it is applied,
+    // and while it waits a second one replaces it
+    @(posedge core_clk);
+    wait (multiframe_count == 8'd40);
+    write_expect(AddressBand, 32'd0, 1'b0);
+    wait (multiframe_count == 8'd2);
+    apply_before = apply_count;
+    write_expect(AddressBand, 32'd1, 1'b0);
+    read_expect(AddressBand, 32'h141);
+    band_queue_accesses();
+    check(apply_count == apply_before, "the accesses behind band 1 end before the switch to 0");
+    expect_switch(0, 900);
+    read_expect(AddressBand, 32'h101);
+    wait (multiframe_count == 8'd2);
+    apply_before = apply_count;
+    write_expect(AddressBand, 32'd2, 1'b0);
+    write_expect(AddressBand, 32'd5, 1'b0);
+    read_expect(AddressBand, 32'h105);
+    band_queue_accesses();
+    check(apply_count == apply_before, "the accesses behind band 5 end before the switch to 1");
+    expect_switch(1, 900);
+    read_expect(AddressBand, 32'h115);
+    expect_switch(5, 900);
+    read_expect(AddressBand, 32'h055);
   endtask
 
   // sine tables through the bridge
