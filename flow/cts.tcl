@@ -334,8 +334,11 @@ repair_timing -setup -setup_margin 25 -repair_tns 10 -skip_last_gasp -max_iterat
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+# cells are not mirrored after legalizing. In this OpenROAD the mirroring takes
+# its candidates in heap-address order, so two runs of one database flipped
+# different cells, and the route stage's legalization sets nearly every flip
+# back to its row's orientation.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

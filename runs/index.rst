@@ -213,3 +213,13 @@ column.
      - not run
      - not measured
      - ``views-hresp.rst``
+   * - repeatability runs (commit bb0bdbf's scripts on release run 1.1's databases; then the tree without mirroring)
+     - clock tree, route, extraction and ECO round 1, each run again
+     - 83,126 instances routed, taps and macros included
+     - +20.1 and +19.6 routed, extracted, from two mirrored trees; +19.9 without mirroring
+     - 0.0
+     - +3.0 and +3.4 FF; +4.1 FF without mirroring
+     - 0
+     - 0
+     - not measured
+     - ``repeatability.rst``

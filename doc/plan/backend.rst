@@ -174,7 +174,51 @@ touched nets moves the wires of the worst setup path by a few hundredths of
 a picosecond even where the round did not change that path. In release run
 1.1 the only round took hold at FF from +3.0 to +5.3 ps and printed setup
 +20.1 ps before and after; without a tolerance it was not kept for a loss
-below 0.05 ps. Under the rule with the tolerance it is kept.
+below 0.05 ps. Run again on the same routed database and SPEF with the
+tolerance (run record "Repeatability"), the round repeated exactly, went from
+setup +20.145 ps to +20.136 ps and hold at FF from +3.0 to +5.3 ps, and was
+kept.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Every back-end stage must give the same database when it runs twice on the
+same input at the pinned thread count, so that a figure in a run record can
+be made again. This was measured stage by stage on release run 1.1's
+databases, comparing content: the routed DEF, the global-route guides,
+instance orientations, pin access points, the SPEF without its date line and
+the logs without their times (run record "Repeatability").
+
+Extraction, the route stage from one clock-tree database (global route, both
+repairs and the detailed route on 8 threads) and ECO round 1 from one routed
+database and its SPEF repeat exactly. The route stage's two database files
+differ in under 200 bytes, which are the numbers that pin access gives to the
+preferred access points of 16 of 269,856 pins. Their positions are the same.
+
+In release 1.1 the clock tree stage did not repeat. It ended with
+``optimize_mirroring``, which in this OpenROAD takes its candidates in an
+order that follows heap addresses, so two runs on the same legalized cells
+mirrored 25,591 and 25,590 cells and left 5 of them in different
+orientations. The printed setup figures stayed the same to 0.1 ps, but the
+first global route differed and the detailed routes then differed too.
+Routed from the two trees, the databases had the same cells, but 18,033 of
+79,279 nets took other routes (2,350 um of wire changed), and extracted they
+met setup by 20.1 and 19.6 ps and hold at FF by 3.0 and 3.4 ps.
+
+The route stage's legalization sets almost every mirrored cell back to its
+row's orientation (25,604 cells change orientation between ``4_cts.odb`` and
+``5_1_grt.odb``), so the flips act only on the first global route and its
+repair, on which the later incremental routes build. The clock tree stage
+therefore does not mirror. Two runs of it then wrote the same ``4_cts.odb``
+byte for byte, and the route stage on each the same ``5_2_route.odb``.
+Without the flips the first global route is 2.2% longer (469,950 um against
+459,815 um) and reads -6.8 ps against -5.8 ps, its repair ends at the same
++4.8 ps, and the routed database, extracted, meets setup by 19.9 ps and hold
+at FF by 4.1 ps, against 20.1 ps and 3.0 ps in release run 1.1.
+
+The placement stage also mirrors after it legalizes. Its two runs compared
+gave the same ``3_place.odb``, but it is open to the same hazard, and a
+difference there would reach every stage after it.
 
 Measurement scripts
 ~~~~~~~~~~~~~~~~~~~
