@@ -57,7 +57,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # coefficient store
 # beside the modulator: against the east edge of the upper arm, stacked from the
 # notch line up, pins facing west to the field staging registers and the
-# modulator. The reads leave as the block's widest bus (448 field bits into the
+# modulator. The reads leave as the block's widest bus (1,180 field bits into the
 # modulator); the writes arrive as one 32-bit access through the bridge's
 # crossing, which takes the long way from the AHB-Lite pins on the west edge
 set coefficients [macros_of fakeram7_128x64]

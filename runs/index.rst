@@ -223,3 +223,43 @@ column.
      - 0
      - not measured
      - ``repeatability.rst``
+   * - fourth-order loop, first synthesis (commit c06843a)
+     - synthesized
+     - 99,182
+     - far stages +208, recursion +76.2 (ideal clocks and wires)
+     - not read
+     - not timed
+     - not run
+     - not run
+     - 17,063 with macros
+     - ``fourth-order-loop.rst``
+   * - fourth-order loop, placed trial 1 (copies where placed)
+     - clock tree
+     - 99,182 synthesized
+     - +7.2 placed, -8.4 tree
+     - not read
+     - +22.0 SS, +11.4 FF (tree)
+     - not run
+     - not run
+     - not measured
+     - ``fourth-order-loop.rst``
+   * - fourth-order loop, placed trial 2 (96 copies on their drivers)
+     - global route and repair
+     - 99,182 synthesized
+     - +5.6 placed, +0.1 tree, -23.4 global route, -5.6 repaired
+     - not read
+     - +21.9 SS, +9.6 FF (tree)
+     - 0
+     - not run
+     - not measured
+     - ``fourth-order-loop.rst``
+   * - fourth-order loop, placed trial 3 (all 112 copies on their drivers, commit 6869fdd)
+     - global route and repair
+     - 99,182 synthesized
+     - +7.5 placed, +10.3 tree, -36.2 global route, -1.5 repaired
+     - not read
+     - +19.1 SS, +8.6 FF (tree)
+     - 0
+     - not run
+     - not measured
+     - ``fourth-order-loop.rst``

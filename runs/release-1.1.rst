@@ -11,6 +11,21 @@ global route, placement and tree repair to a 25 ps setup margin, and the
 ECO's rules (record "Modulator loop paths", plan sections Floorplan and
 Margins, and the plan's ECO section).
 
+Release 1.1 is commit 5238922, which holds this record and the run's
+``runs/signoff.csv`` and changes no design file; its design files are those
+of bb0bdbf. bb0bdbf itself still carries release 1.0's ``runs/signoff.csv``,
+so a fresh ``make signoff`` of bb0bdbf ends with ``record`` failed although
+its figures repeat this run's within the check's tolerance, while one of
+5238922 compares against this record.
+
+Later work on the findings of this run (main, not part of the release): the
+views check's miss at ``hresp`` comes from the timing model and passes on
+this run's database with the views written again (record "Timing model at
+hresp"); the clock tree stage's ``optimize_mirroring`` did not repeat between
+two runs, which made a second clean run of bb0bdbf end at +21.1 ps setup and
++2.5 ps hold at FF (record "Repeatability"); the ECO round that this run
+discarded for a setup loss below 0.05 ps is kept under the 0.1 ps tolerance.
+
 Two earlier starts of this release were stopped and are not results. The
 first, from commit 958a42d, was stopped in its route stage once trial 1's
 ECO showed that its slew repair after the setup passes stopped on RSZ-0074.

@@ -1,4 +1,4 @@
-# Length of the loop-field bus (loop_fields_next, 448 bits from the coefficient
+# Length of the loop-field bus (loop_fields_next, 1,180 bits from the coefficient
 # store's staging registers to the modulator's field registers) on a placed or
 # routed database: the sum and the mean of each net's half-perimeter, and the box
 # that holds the staging registers and the modulator's cells.
@@ -20,8 +20,8 @@ foreach net [$block getNets] {
   set total [expr {$total + double($x1 - $x0 + $y1 - $y0) / $dbu}]
   incr count
 }
-if {$count != 448} {
-  error "field bus: found $count nets named loop_fields_next, expected 448"
+if {$count != 1180} {
+  error "field bus: found $count nets named loop_fields_next, expected 1180"
 }
 puts [format "field bus: %d nets, %.0f um in all, %.1f um a net (half-perimeter)" $count $total [expr {$total / $count}]]
 # where the units sit: 5% to 95% of their cells' x and y

@@ -75,10 +75,13 @@ at the slow corner before placement is no worse.
 
 ``make synth`` writes the cell count of each unit to
 ``build/flow/synth_units.txt``. The planned size of each unit is its count
-in the synthesis of the 23-tap RTL, given below with the first estimates
-that it replaces. The first synthesis and the rework of the mixer and
-modulator since are in the run record "First synthesis and the first
-interpolator's tap count".
+in the synthesis of the RTL with the fourth-order loop (commit c06843a),
+given below with the first estimates that it replaces. The planned size of
+release 1.1, at the same first interpolator, was 74,485 cells with a
+modulator of 22,963 and a configuration unit of 3,196. The first synthesis
+and the rework of the mixer and modulator are in the run record "First
+synthesis and the first interpolator's tap count", and the fourth-order loop
+in the record "Fourth-order loop".
 
 .. list-table::
    :header-rows: 1
@@ -88,30 +91,30 @@ interpolator's tap count".
      - flip-flops
      - area (um2)
      - first estimate (cells)
-   * - ``u_mixer`` (NCO, mixers, eight tables)
-     - 29,599
-     - 2,085
-     - 6,709
-     - 14,800
    * - ``u_modulator``
-     - 22,963
-     - 1,633
-     - 2,697
+     - 46,313
+     - 4,253
+     - 5,978
      - 8,000
+   * - ``u_mixer`` (NCO, mixers, eight tables)
+     - 29,911
+     - 2,093
+     - 6,744
+     - 14,800
    * - ``u_second``
-     - 8,891
+     - 8,247
      - 1,077
-     - 1,188
+     - 1,134
      - 7,000
    * - ``u_first`` (23 taps)
-     - 5,432
-     - 824
-     - 749
+     - 5,602
+     - 856
+     - 778
      - 15,000
    * - ``u_config`` (with the two coefficient macros)
-     - 3,196
-     - 914
-     - 1,169
+     - 4,713
+     - 1,652
+     - 1,419
      - 1,000
    * - ``u_assembler``
      - 1,159
@@ -119,18 +122,18 @@ interpolator's tap count".
      - 157
      - 600
    * - ``u_ahb``
-     - 816
+     - 806
      - 179
-     - 108
+     - 106
      - 1,500
    * - ``u_alignment``
-     - 737
-     - 175
+     - 748
+     - 176
      - 103
      - 1,500
    * - ``u_bridge``
-     - 415
-     - 95
+     - 406
+     - 93
      - 53
      - 500
    * - lane receivers, x4
@@ -139,13 +142,13 @@ interpolator's tap count".
      - 44
      - 500
    * - whole block, buffers, resets and ties included
-     - 74,485
-     - 7,586
-     - 13,524
+     - 99,182
+     - 10,983
+     - 17,063
      - 50,000
 
-The planned size of 74,485 cells is 1.5 times the specification's size of
-about 50,000 instances. That miss is listed as open for sign-off, and no unit
+The planned size of 99,182 cells is twice the specification's size of about
+50,000 instances, and within the locked ceiling of 100,000. That miss is listed as open for sign-off, and no unit
 is padded or cut to meet the figure. The first interpolator is at the
 smallest tap count that the specification accepts, and it was 10,380 cells
 at 35 taps in the synthesis of the frozen RTL, so no tap count brings the
@@ -191,8 +194,9 @@ the modulator each term bit is an and-or over the stored multiples and their
 inverses that the signed one-hot digits select, and then passes through a
 full-adder bit of its slot's thirteen-operand sum, so a term bit costs
 13.7 cells. The rest of the modulator (band fields, input, far digit copy and
-code pipeline) is 3,421 logic cells. The total is below the locked ceiling of
-100,000.
+code pipeline) is 3,421 logic cells. These figures are release 1.1's. The
+fourth-order loop adds 192 far products and the stored triples of 48 far
+taps, and brings the modulator to 46,313 cells.
 
 Floorplan
 ~~~~~~~~~
@@ -223,24 +227,27 @@ sites (0.054 um), and draws the notch at a third of each, rounded the same way.
    * - quantity
      - value
    * - standard cells, synthesized
-     - 9,526 um2
-   * - scan growth (7,713 flip-flops)
-     - 562 um2
+     - 13,123 um2
+   * - scan growth
+     - 800 um2
    * - macros (14)
      - 3,940 um2
    * - die, bounding box
-     - 200.232 x 152.820 um
+     - 225.720 x 172.260 um (38,883 um2)
    * - notch
-     - 66.744 x 51.030 um
+     - 75.222 x 57.510 um
    * - core L
-     - 26,436 um2
+     - 33,702 um2
    * - utilization of the L at the floorplan
-     - 53.1%
+     - 53.0%
 
-The figures are those of the netlist with the loop mask registers held once
-per digit group (run record "Modulator loop paths", trial 1). The rule is
-unchanged since the RTL freeze, and the die's bounding box (30,599 um2)
-stays within the specification's goal of 32,249 um2.
+The figures are those of the netlist with the fourth-order loop (commit
+c06843a, floorplan of the placed trials in the record "Fourth-order loop").
+Release 1.1's netlist gave a die of 200.232 x 152.820 um less a 66.744 x
+51.030 um notch (30,599 um2). The rule is unchanged, and the new bounding box
+exceeds the specification's goal of 32,249 um2, which was derived from the
+earlier netlist. That goal stands in the pending list until it is derived
+again from the frozen count.
 
 Rows are cut 1.08 um to the side of every macro and 0.54 um above and below
 it, which is each macro's keep-out for the placer. Taps (``TAPCELL_ASAP7_75t_L``)
@@ -290,9 +297,10 @@ over their sine tables, the modulator, and the DAC code pins on the notch's
 west edge. The placer balances the regions without fences, so each unit
 settles where its connections pull it, and the macros set those pulls.
 
-The coefficient store's reads are the block's widest bus: eight 64-bit words
-a band into staging registers, and from them the 448-bit field bus into the
-modulator's field registers. Its writes are one 32-bit access at a time
+The coefficient store's reads are the block's widest bus: the 64-bit words
+of a band into staging registers (eight in release 1.1, 20 with the
+fourth-order loop), and from them the field bus (448 bits, now 1,180) into
+the modulator's field registers. Its writes are one 32-bit access at a time
 through the bridge, whose crossing is bounded at 700 ps. With the two store
 macros on the west edge beside the AHB-Lite pins, the staging registers and
 the modulator were pulled west into the upper arm, between the store and

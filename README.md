@@ -19,23 +19,52 @@ south edge of the lower arm, and the DAC code pins on the notch's west edge.
 
 ## Status
 
-Release 1.1 is commit bb0bdbf and is signed off: `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of it with an empty `build/`, in
-one uninterrupted run, ends SIGNOFF PASS with 28 checks passed and none open
-(`runs/release-1.1.rst`). `make signoff` builds the block through synthesis,
-placement, the clock tree, routing, the ECO rounds on the extracted routed
-database, fill, GDS and the hand-off views, then runs the whole sign-off in
-both modes and the project's own scripts. The commits after bb0bdbf carry
-only the run's records and the documents.
+Release 1.1 is signed off. Its design files are those of commit bb0bdbf, and
+its release commit is 5238922, which adds the run's record
+(`runs/signoff.csv`, `runs/release-1.1.rst`) and changes no design file.
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of bb0bdbf with an
+empty `build/`, in one uninterrupted run, ended SIGNOFF PASS with 28 checks
+passed and none open. A fresh `make signoff` of bb0bdbf itself ends with
+`record` failed, since that commit still carries release 1.0's
+`runs/signoff.csv`; a fresh `make signoff` of 5238922 compares against the
+release's own record. The figures in the table below are release 1.1's.
 
-One project script fails on the release database, so `make signoff` exits
-non-zero: the views check finds the timing model's latest clock-to-output
-at `hresp` 8.5 to 11.8 ps below flat timing without derates, against its
-5.0 ps limit (cause not found; the integration notes give the margin to add).
-Because that check stopped the target, the tests that show each measuring
-script failing on its bad input were run after the run, on its database.
-The modulator's loop has two in-band zeros and the notch where the
-specification asks for a fourth-order loop, listed in `signoff/pending`.
+Main carries the fourth-order loop in development, from commit 476573a on.
+It is not signed off and has not been routed in detail.
+
+* Closed: the loop's model meets every target of the plan's "Loop order" on
+  all 16 catalogue bands (three in-band zeros and the notch zero on every
+  ``G_j``, in-band -35.3 to -37.6 dB, below release 1.1 on every band, notch
+  -18.1 to -24.8 dB, bound at most 3.496 steps, no overload). The RTL
+  (commit c06843a) matches the model bit for bit in the bench's `bands` run
+  and the modulator unit test; bench, coverage (99.6% of lines, 99.1% of
+  branches) and mutants (28 of 30, 18 of 20) pass on it; nine planted RTL
+  faults in the far taps, the staging and the band switch are each caught
+  (`make planted-faults`). It synthesizes to 99,182 cells.
+* Open: the placed trial's gates (record "Fourth-order loop"). The best of
+  three trials at 1.125 GHz placed at +7.5 ps against the 25 ps that the
+  route takes, and ended the global-route repair at -1.5 ps (0 overflow)
+  against 0 ps, all 20 worst paths in the one-cycle recursion. Its cells are
+  735 ps on the worst loop paths, against 676 ps in release 1.1's signed-off
+  loop. The next job, closure and release 1.2, starts from there.
+  The L at 53% from the new netlist has a bounding box of 38,883 um2 against
+  the specification's goal of 32,249 um2, which predates the loop and is
+  listed in `signoff/pending`.
+
+Findings on release 1.1 fixed on main: the timing model at `hresp` (the
+output tables are now timed on the layout; on release 1.1's database the
+views check passes, record "Timing model at hresp", while the views handed
+off with release 1.1 keep the miss of 8.5 to 11.8 ps); `make signoff` runs
+every part to its end; an ECO round is kept within 0.1 ps of its start's
+setup; the clock tree stage no longer mirrors cells, which made two runs of
+one commit part after the tree (record "Repeatability").
+
+Releases are made so: `make signoff SIGNOFF_ARGS=--record` runs from a
+fresh clone of the candidate commit with an empty `build/`; the record
+(`runs/signoff.csv`, the run's record in `runs/`, the README's figures) is
+then committed on top of it without any design file; that commit is the
+release. A fresh `make signoff` of the release commit then compares its
+figures with the release's own record.
 
 Targets against measured results. Figures come from the runs named (records
 in `runs/`, with their commits); a figure that rests on the typical-only
@@ -54,14 +83,14 @@ macro views is an estimate.
 | utilization | 53% of the L to start | 53.1% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `release-1.1` |
 | die area | within the goal of 32,249 um2 | 30,599 um2 bounding box (200.232 x 152.820 um less a 66.744 x 51.030 um notch) | sign-off `die_area_um2`, `release-1.1` |
 | size | about 50,000 instances (estimate); planned size the measured count of each unit | 73,664 synthesized cells at 23 taps, the smallest accepted count; within 1.5 times the planned size | sign-off `size`, `release-1.1` |
-| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | two in-band zeros and the notch; in-band noise -27.9 to -35.5 dB, notch -16.2 to -22.1 dB on 16 bands; three further loops run, none fits the band set; open | `modulator-alone`, `model/loop_trials.py` |
+| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | release 1.1: two in-band zeros and the notch, -27.9 to -35.5 dB in band. Main: three in-band zeros and the notch on every band, -35.3 to -37.6 dB in band, notch -18.1 to -24.8 dB, six bands a store | `model/modulator.py`, commit 476573a; record `fourth-order-loop` |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage`, `release-1.1` |
 | mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants`, `release-1.1` |
 | netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` |
 | scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` |
 | no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` |
 | DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` |
-| hand-off views | every view read back; timing model within 5 ps of flat timing without derates | every view read back; model within its limits but at `hresp` clock-to-output, 8.5 to 11.8 ps below flat; missed | `make views-check`, `release-1.1` |
+| hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` |
 
 ## RTL freeze
 
@@ -70,9 +99,20 @@ taps; the synthesis settings that keep register names are those of commit
 f75cd08. It is frozen again at commit 97f0ba5, which holds the modulator's
 loop mask register once per digit group, for the reason that the loop path
 report gives (record "Modulator loop paths"); the model tests, the bench,
-coverage and mutants were run again on it. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit message
-and its run record.
+coverage and mutants were run again on it.
+
+Release 1.1 is built from that RTL. Main's RTL is frozen again at commit
+c06843a, which carries the fourth-order loop and the six-band store, for the
+reason that the plan gives in its section "Loop order": the specification
+asks for a fourth-order loop, and release 1.1's loop placed two zeros in the
+signal band. On it the bench (every run, the new `bands` run included),
+coverage (99.6% of lines, 99.1% of branches), mutants (28 of 30 and 18 of
+20, with the bench change of 11f3aec, which adds a test only), the model's
+tests and the planted RTL faults pass, and on its synthesized netlist and
+its third placed trial `rtl` (10,933 of 11,109 registers' next states
+proved, the rest as the check notes), `equiv` (6 of 6) and `gatesim` (22 of
+22) pass. A later change to `rtl/` needs a reason from a report, a review or
+a failing test, named in its commit message and its run record.
 
 The floorplan stage sizes the L at 53% utilization from the synthesized
 netlist. With the RTL of commit 97f0ba5 (73,678 synthesized cells by the
@@ -88,7 +128,22 @@ modulator map every full-adder bit to a majority cell and two XNOR or XOR
 cells where the first estimate counted about one cell. Sign-off's `size`
 check holds the netlist to 1.5 times that planned size.
 
-## What changed since release 1.0
+## What changed on main since release 1.1
+
+- The modulator's loop is of fourth order: far taps two to four cycles back
+  from every source slot, summed ahead in three carry-save stages off the
+  one-cycle recursion, and a second comb tap that shapes the second error
+  digit towards the notch (plan, sections Modulator and Loop order). A band
+  apply clears the far part, so no group mixes two bands' taps.
+- A coefficient macro holds six bands of 20 words; `BAND` requests of 6 to
+  15 get an ERROR response (interface, Coefficient store).
+- The placement stage moves the far stages' digit copies onto their drivers
+  before its repair; the clock tree stage no longer mirrors cells.
+- The timing model's clock-to-output tables are timed on the layout.
+- `make signoff` runs every part to its end; `make planted-faults` plants
+  nine RTL faults in a copy and requires each to fail a bench run.
+
+## What changed in release 1.1 since release 1.0
 
 - The modulator's mask register (`digits_open`, the loop's clear after an
   invalid group) is held once per digit group in each slot and once per slot
@@ -146,7 +201,8 @@ that the tests call.
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree, routing, the ECO on the extracted routed database, fill with GDS and parasitics, and the hand-off views (one Liberty corner a session, both modes' SDC) |
 | `make views-check` | reads every view back with a tool that consumes it, compares the timing model with flat timing, and must report five planted faults |
 | `make restart-report` | the latency of each of the twenty link restarts, on the RTL and on the final netlist |
-| `make signoff` | the whole block from a clean checkout to GDS, the feed-point check, `signoff run signoff/samarkand_dsm.toml`, and the project's own scripts (Gray buses, clock tree, SLVT share, utilization, scan shift, reset check), each with its bad input |
+| `make signoff` | the whole block from a clean checkout to GDS, then the feed-point check, `signoff run signoff/samarkand_dsm.toml`, and the project's own scripts (Gray buses, clock tree, SLVT share, utilization, loop paths, views, scan shift, reset check), each with its bad input; every part runs to its end and the target fails if any part failed |
+| `make planted-faults` | plants each RTL fault of `tests/faults/faults.list` in a copy of `rtl/` and requires a bench run to fail on it (outside CI, about 40 minutes) |
 | `make backend-checks` | the project's own measurements on the final database |
 | `make power-sources` | checks that the configuration's feed points are those that `scripts/bump_sources.tcl` derives from the grid |
 | `make model` | the Murphi models of the alignment protocol and the configuration bridge (outside CI) |
