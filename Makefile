@@ -81,7 +81,7 @@ floorplan: $(BUILD)/2_5_grid.odb
 $(STAMPS)/3_1_global: $(STAMPS)/2_5_grid flow/global_place.tcl flow/scan_stitch.tcl flow/timing.tcl flow/checks.tcl \
                       constraints/func.sdc FORCE
 	$(stamp)
-$(STAMPS)/3_place: $(STAMPS)/3_1_global flow/place.tcl scripts/loop_paths.tcl FORCE
+$(STAMPS)/3_place: $(STAMPS)/3_1_global flow/place.tcl flow/loop_registers.tcl scripts/loop_paths.tcl FORCE
 	$(stamp)
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global | $(BUILD)/2_5_grid.odb

@@ -592,36 +592,62 @@ paths are timed and repaired for hold with the functional ones. ``scan_mode``
 stays at 0, except while port buffers are added and ``repair_design`` runs,
 because case analysis hides its net from both. Global placement is timing
 driven with one reweighting at 40% overflow; each reweighting repairs the
-whole netlist and takes most of the stage's time. Timing repair then runs at
-the slow corner with a 5 ps setup margin. Each stage checks, in the sign-off
-modes' case analysis, that no endpoint is unconstrained and no register
-unclocked, that every supply pin is on its net, and that every macro is fixed
-inside the core, and fails otherwise. A constraint that names no object fails
-the stage as well.
+whole netlist and takes most of the stage's time. Each stage checks, in the
+sign-off modes' case analysis, that no endpoint is unconstrained and no
+register unclocked, that every supply pin is on its net, and that every macro
+is fixed inside the core, and fails otherwise. A constraint that names no
+object fails the stage as well.
+
+The placement stage (``flow/place.tcl``) then works
+on the legal placement in this order:
+
+1. The far stages' 112 digit copies move onto the cells that drive them, so
+   that the recursion's last net stays short and the copies' own outputs
+   carry the distance to the far stages.
+2. Every register that starts a path into the slots' 348 digit registers
+   (1,258 registers: the digit registers and their mask copies, the near and
+   comb field registers, the samples, the step and the far rows, found by
+   tracing the digit registers' inputs back through the logic,
+   ``flow/loop_registers.tcl``) takes the SLVT flavour of its scan flop. The
+   timing repair sizes flip-flops but does not change their flavour, and the
+   recursion's worst paths began at LVT scan flops whose clock-to-output and
+   the buffer behind it took 100 to 125 ps of a 750 ps path.
+3. Setup is repaired at the slow corner to a 25 ps margin, twice, each pass
+   followed by legalization; the first pass stops short of its margin on this
+   netlist and a second from its legal result reaches it. Cells are not
+   mirrored after legalization, for the reason given in the clock tree stage
+   (plan, section Repeatability): the mirroring takes its candidates in
+   heap-address order, and on the fourth-order loop's trial placement it took
+   8.3 ps of the repaired slack, which no repair followed.
+4. Every SLVT cell with 150 ps or more of setup slack takes the LVT cell of
+   its size, and the stage fails if that lowers the worst slack by more than
+   0.1 ps. Synthesis and the repair leave about 30% of the cells SLVT, the
+   share at which the later stages' repairs may no longer use the flavour
+   (``flow/slvt_guard.tcl``, against the specification's 32%). On the trial
+   placement 9,247 cells moved and the share fell to 21.7%; a 100 ps
+   threshold cost 22.9 ps of worst slack on the same placement.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - slack after global placement (ps)
-     - slack after repair (ps)
+     - slack after the placement stage (ps)
    * - ``core_clk``
-     - -145.2
-     - -11.4
+     - -93.2
+     - +24.9
    * - ``rx0_clk`` to ``rx3_clk``
-     - 1,921.1 to 1,937.8
-     - 1,921.1 to 1,937.8
+     - 1,911.9 to 1,937.7
+     - 1,911.9 to 1,937.6
    * - ``hclk``
-     - 649.2
-     - 649.3
+     - 653.8
+     - 600.3
 
 These are slow-corner figures with placement parasitics, ideal clocks, the 5%
-derates (10% on the macros) and the specification's uncertainties. After
-repair 74 endpoints miss, all inside the modulator's loop, with a total of
--297 ps, within the specification's -44 ps at placement. SLVT cells are 27.5% of
-80,211 and the L is 53.6% utilized. On four threads the flow through global
-placement (``make ci-flow``) takes 22 minutes from the RTL (synthesis 5.5,
-floorplan stages 2.3, global placement 13.7) and timing repair another 34.
+derates (10% on the macros) and the specification's uncertainties, from the
+fourth-order loop's trial 6 (record "Fourth-order loop"). On four threads the
+flow through global placement (``make ci-flow``) takes about 26 minutes from
+the RTL.
 
 Margins
 ~~~~~~~
