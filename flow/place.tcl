@@ -72,16 +72,23 @@ estimate_parasitics -placement
 # (resistance-aware) estimate on the same placement: 23.1 ps on the modulator's
 # loop with its mask copies, 48.9 ps with global routing on M2 and M3 as before
 # (run record "Modulator loop paths"); the route stage repairs what is left
-# The repair stops short of its margin on the first pass (+14.2 ps of 25 on
-# the fourth-order loop's trial 4); a second pass from the legalized result
-# reaches it. Cells are not mirrored: the mirroring takes its candidates in
-# heap-address order (see the clock tree stage), and the route stage's
-# legalization sets most flips back.
-repair_timing -setup -setup_margin 25 -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 25 -repair_tns 100
-detailed_placement
+# The stage must leave 25 ps after legalization. The repair stops short of its
+# margin on a first pass (+14.2 ps of 25 on the fourth-order loop's trial 4),
+# and the legalization after a pass took 0.1 to 3.4 ps in the trials, so each
+# pass aims 3 ps higher and starts from the last one's legal result, until the
+# legal placement meets 25 ps or three passes have run. Cells are not
+# mirrored: the mirroring takes its candidates in heap-address order (see the
+# clock tree stage), and the route stage's legalization sets most flips back.
+set passes 0
+while {$passes < 3} {
+  repair_timing -setup -setup_margin 28 -repair_tns 100
+  detailed_placement
+  estimate_parasitics -placement
+  incr passes
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "placement: repair pass %d, worst setup slack %.2f ps after legalization" $passes $worst]
+  if {$worst >= 25.0} break
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -612,20 +612,22 @@ on the legal placement in this order:
    timing repair sizes flip-flops but does not change their flavour, and the
    recursion's worst paths began at LVT scan flops whose clock-to-output and
    the buffer behind it took 100 to 125 ps of a 750 ps path.
-3. Setup is repaired at the slow corner to a 25 ps margin, twice, each pass
-   followed by legalization; the first pass stops short of its margin on this
-   netlist and a second from its legal result reaches it. Cells are not
+3. Setup is repaired at the slow corner, in passes that each start from the
+   last one's legal result, until the legal placement meets 25 ps or three
+   passes have run. Each pass aims at 28 ps, since the legalization after a
+   pass took 0.1 to 3.4 ps in the trials; on this netlist the first pass
+   stops at +14.2 ps and the second reaches +27.7 ps. Cells are not
    mirrored after legalization, for the reason given in the clock tree stage
    (plan, section Repeatability): the mirroring takes its candidates in
-   heap-address order, and on the fourth-order loop's trial placement it took
-   8.3 ps of the repaired slack, which no repair followed.
+   heap-address order, and on the fourth-order loop's trial 5 it took 8.3 ps
+   of the repaired slack, which no repair followed.
 4. Every SLVT cell with 150 ps or more of setup slack takes the LVT cell of
    its size, and the stage fails if that lowers the worst slack by more than
    0.1 ps. Synthesis and the repair leave about 30% of the cells SLVT, the
    share at which the later stages' repairs may no longer use the flavour
    (``flow/slvt_guard.tcl``, against the specification's 32%). On the trial
-   placement 9,247 cells moved and the share fell to 21.7%; a 100 ps
-   threshold cost 22.9 ps of worst slack on the same placement.
+   placement 9,294 cells moved and the share fell to 21.8%; a 100 ps
+   threshold cost 22.9 ps of worst slack on an earlier placement.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +637,7 @@ on the legal placement in this order:
      - slack after the placement stage (ps)
    * - ``core_clk``
      - -93.2
-     - +24.9
+     - +27.7
    * - ``rx0_clk`` to ``rx3_clk``
      - 1,911.9 to 1,937.7
      - 1,911.9 to 1,937.6
@@ -645,7 +647,7 @@ on the legal placement in this order:
 
 These are slow-corner figures with placement parasitics, ideal clocks, the 5%
 derates (10% on the macros) and the specification's uncertainties, from the
-fourth-order loop's trial 6 (record "Fourth-order loop"). On four threads the
+fourth-order loop's trial 7 (record "Fourth-order loop"). On four threads the
 flow through global placement (``make ci-flow``) takes about 26 minutes from
 the RTL.
 
