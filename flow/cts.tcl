@@ -61,6 +61,51 @@ if {[llength $macro_clock_pins] != 18} {
   error "expected 18 macro clock pins (4 elastic buffers with two clocks, 10 single-clock macros)"
 }
 
+# the loop's registers
+# The modulator's one-cycle recursion runs from every slot's digit registers to
+# every slot's, and these registers lie over about 110 x 70 um of the upper arm.
+# On the register tree they parted below its first branch, so that the recursion
+# carried the tree's skew and the derates of four or five unshared tree levels:
+# 38 ps of launch-to-capture difference on the worst path of the first
+# fourth-order placements (trial 3's tree). They are taken off before the tree
+# is built and get a branch of their own below, so that they share all but its
+# last two levels. The branch holds every ungated register that starts a path
+# into the digit registers (the digit registers, their mask copies, the samples,
+# the step and the far rows) and those that capture from the recursion besides
+# the digit registers: the far stages' digit copies and the code level
+# registers. The band field registers stay behind their clock gate.
+source [file join [file dirname [info script]] loop_registers.tcl]
+set loop_registers [dict create]
+foreach inst [quantizer_input_registers $block] {
+  dict set loop_registers $inst 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]
+      && ([string match "u_modulator/held_*" [$inst getName]] || [string match "u_modulator/far_*sign_*" [$inst getName]]
+          || [string match "u_modulator/levels_*" [$inst getName]])} {
+    dict set loop_registers $inst 1
+  }
+}
+set clock_root_net [[$block findBTerm core_clk] getNet]
+set loop_sinks {}
+set gated 0
+foreach inst [dict keys $loop_registers] {
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] eq "NULL"} {
+    error "loop register [$inst getName] has no clock"
+  }
+  if {[[$iterm getNet] getName] ne [$clock_root_net getName]} {
+    incr gated
+    continue
+  }
+  $iterm disconnect
+  lappend loop_sinks $iterm
+}
+puts "cts: [llength $loop_sinks] loop registers taken off the tree, $gated behind a clock gate left on it"
+if {[llength $loop_sinks] != 868 || $gated != 622} {
+  error "expected 868 ungated loop registers (388 in the slots, 248 samples, steps and far rows, 112 far digit copies, 120 level registers) and 622 gated field registers"
+}
+
 # tree
 set tree_buffer BUFx12f_ASAP7_75t_SL
 set root_buffer BUFx24_ASAP7_75t_SL
@@ -314,6 +359,129 @@ while {$removed} {
 }
 puts "cts: $moved_gates clock gates on the register tree, $removed_buffers unloaded tree buffers removed"
 estimate_parasitics -placement
+
+# the loop's branch
+# a BUFx24 root, eight branch buffers and leaf buffers of at most 12 registers,
+# each at the middle of what it drives, the registers split by halves along the
+# longer side of their box; the root hangs on the register-tree net whose
+# arrival, with the branch's own delay, meets the register mean. With four
+# branches and leaves of 16 the branch buffers drove up to 57 fF and their
+# registers spread over 28 ps (trial 6 of the fourth-order loop: -15.2 ps
+# before repair); with eight and leaves of 12 the spread is 22 ps and the
+# tree's worst slack before repair -0.7 ps, against -21.0 ps without a branch
+proc loop_split {items count} {
+  # items are {iterm x y}; count parts of nearly equal size
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $half / $count))}]
+  return [concat [loop_split [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+                 [loop_split [lrange $sorted $cut end] [expr {$count - $half}]]]
+}
+proc loop_middle {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+proc loop_buffer {name x y loads {master ""}} {
+  # a tree buffer at x y driving the loads; returns {input x y}
+  global block tree_buffer
+  if {$master eq ""} {
+    set master $tree_buffer
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return [list [$inst findITerm A] $x $y]
+}
+set loop_taps {}
+foreach net [tree_below $trunk] {
+  if {[llength [registers_below $net]]} {
+    lappend loop_taps $net
+  }
+}
+set loop_items [lmap iterm $loop_sinks {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
+set loop_branches 8
+set loop_leaves_per_branch [expr {int(ceil([llength $loop_items] / 12.0 / $loop_branches))}]
+set branch_inputs {}
+set leaves 0
+foreach branch [loop_split $loop_items $loop_branches] {
+  set leaf_inputs {}
+  foreach leaf [loop_split $branch $loop_leaves_per_branch] {
+    lassign [loop_middle $leaf] x y
+    lappend leaf_inputs [loop_buffer clkbuf_loop_leaf_$leaves $x $y [lmap item $leaf {lindex $item 0}]]
+    incr leaves
+  }
+  lassign [loop_middle $leaf_inputs] x y
+  lappend branch_inputs [loop_buffer clkbuf_loop_branch_[llength $branch_inputs] $x $y [lmap item $leaf_inputs {lindex $item 0}]]
+}
+lassign [loop_middle $branch_inputs] loop_x loop_y
+set loop_root [lindex [loop_buffer clkbuf_loop_root $loop_x $loop_y [lmap item $branch_inputs {lindex $item 0}] $root_buffer] 0]
+$loop_root connect $trunk
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set loop_pins [lmap iterm $loop_sinks {get_pins [[$iterm getInst] getName]/CLK}]
+set loop_branch [expr {[mean_arrival $loop_pins $slow_corner] - [arrival [get_pins clkbuf_loop_root/A] $slow_corner]}]
+set register_mean [mean_arrival $register_pins $slow_corner]
+set target [expr {$register_mean - $loop_branch}]
+set best ""
+set best_score Inf
+foreach net $loop_taps {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set time [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $slow_corner]
+  if {$time eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {double(abs($x - $loop_x) + abs($y - $loop_y)) / $dbu}]
+  set estimate [expr {$time + 2.0 + 0.25 * $distance}]
+  set score [expr {abs($target - $estimate) + 0.1 * $distance}]
+  if {$estimate <= $target + 5.0 && $score < $best_score} {
+    set best_score $score
+    set best [list $net $estimate $distance]
+  }
+}
+if {$best eq ""} {
+  error "no register-tree net arrives before [format %.1f $target] ps for the loop's branch"
+}
+lassign $best net estimate distance
+$loop_root disconnect
+$loop_root connect $net
+# the tree's levels lie about 25 to 45 ps apart, so the nearest net can leave the
+# branch well before the mean; tree buffers in series at the root make up the
+# rest, one at a time while the branch is more than 10 ps early
+set delays 0
+set loop_input $loop_root
+while 1 {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gap [expr {[mean_arrival $register_pins $slow_corner] - [mean_arrival $loop_pins $slow_corner]}]
+  if {$gap <= 10.0 || $delays >= 3} break
+  $loop_input disconnect
+  set loop_input [lindex [loop_buffer clkbuf_loop_delay_$delays $loop_x $loop_y [list $loop_input]] 0]
+  $loop_input connect $net
+  incr delays
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set loop_times [lmap pin $loop_pins {arrival $pin $slow_corner}]
+puts [format "cts: loop branch of %d registers on %d leaves, %.1f ps deep, root on %s (%.1f um) through %d more buffers; registers at %.1f to %.1f ps, mean %.1f, register mean %.1f" \
+  [llength $loop_sinks] $leaves $loop_branch [$net getName] $distance $delays [tcl::mathfunc::min {*}$loop_times] \
+  [tcl::mathfunc::max {*}$loop_times] [mean_arrival $loop_pins $slow_corner] [mean_arrival $register_pins $slow_corner]]
 
 puts "before repair"
 report_worst_slack -max -digits 1

@@ -30,7 +30,7 @@ define backend_run
 endef
 
 # clock tree, from a copy of the placed database
-$(BACKEND_STAMPS)/cts: $(PLACED_DB) flow/cts.tcl $(BACKEND_COMMON) FORCE
+$(BACKEND_STAMPS)/cts: $(PLACED_DB) flow/cts.tcl flow/loop_registers.tcl $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
 $(BACKEND)/4_cts.odb: $(BACKEND_STAMPS)/cts
 	@mkdir -p $(BACKEND)

@@ -39,6 +39,32 @@ arrivals would spread by their own 165 ps or so, and every macro is clocked
 like the registers beside it. The lane trees and the ``hclk`` tree are built
 in the same run from their pins on the north and west edges.
 
+The modulator's one-cycle recursion gets a branch of its own. Its digit
+registers lie over about 110 x 70 um of the upper arm, and on the register
+tree they parted below the tree's first branch, so that every path of the
+recursion carried the tree's skew and the derates of four or five unshared
+levels: 38 ps between launch and capture on the worst path of the first
+fourth-order trials. Before the tree is built, 868 registers are taken off the
+clock net: every ungated register that starts a path into the slots' digit
+registers (the digit registers and their mask copies, the samples, the step
+and the far rows, traced as the placement stage traces them), the far stages'
+digit copies and the code level registers, which capture from the
+recursion. The band field registers, which also start such paths, stay
+behind their clock gate. After the tree, the branch is built from the
+registers' places: the registers are split by halves along the longer side
+of their box into eight groups and each group into leaves of at most 12
+registers; a ``BUFx12f`` stands in the middle of each leaf and of each
+group, and a ``BUFx24`` root in the middle of the groups. The root hangs on
+the register-tree net whose arrival, with the branch's own measured delay,
+meets the mean arrival of the other registers, and up to three tree buffers
+in series make up a gap of more than 10 ps. On the fourth-order loop's trial
+placement the branch is 105 ps deep, its registers arrive at 335 to 357 ps
+against a register mean of 346 ps, and the tree's worst setup slack before
+repair is -0.7 ps on trials 6 and 7, against -21.0 ps without the branch on trial 6 (record
+"Fourth-order loop"). A first branch of four groups with leaves of
+16 had up to 57 fF on a group buffer and spread its registers over 28 ps
+(-15.2 ps before repair).
+
 After the tree, setup is repaired with a 25 ps margin and hold with a 15 ps
 margin at both corners, and the cells are legalized. The setup margin is the
 placement stage's, the measured loss from the placement estimate to the
@@ -216,9 +242,13 @@ Without the flips the first global route is 2.2% longer (469,950 um against
 +4.8 ps, and the routed database, extracted, meets setup by 19.9 ps and hold
 at FF by 4.1 ps, against 20.1 ps and 3.0 ps in release run 1.1.
 
-The placement stage also mirrors after it legalizes. Its two runs compared
-gave the same ``3_place.odb``, but it is open to the same hazard, and a
-difference there would reach every stage after it.
+The placement stage mirrored after it legalized until the fourth-order
+loop's trials. Its two runs compared then gave the same ``3_place.odb``, but
+it was open to the same hazard, and on the fourth-order loop's trial 5 the
+repair ended at +25.0 ps and the stage, after legalization and mirroring, at
++16.6 ps; without the mirroring (trial 6) it ended at +24.9 ps. The placement stage no longer mirrors either; two
+runs of it on four threads (trial 6 and ``make place`` of the same scripts)
+gave the same counts of moved, swapped and relaxed cells and the same slack.
 
 Measurement scripts
 ~~~~~~~~~~~~~~~~~~~
