@@ -263,3 +263,23 @@ column.
      - not run
      - not measured
      - ``fourth-order-loop.rst``
+   * - fourth-order loop, placed trial 6 B (quantizer input registers SLVT, no mirroring, loop branch of four groups)
+     - global route and repair
+     - 99,182 synthesized
+     - +24.9 placed, +8.0 tree, -19.4 global route, +1.9 repaired
+     - not read
+     - +15.1 SS, +9.9 FF (repaired)
+     - 0
+     - not run
+     - not measured
+     - ``fourth-order-loop.rst``
+   * - fourth-order loop, placed trial 7 (repair passes to 25 ps, loop branch of eight groups, commit 746134d)
+     - global route and repair
+     - 99,182 synthesized; 109,981 instances legalized after the global-route repair, taps and tree included
+     - +27.7 placed, +14.1 tree, -29.4 global route, +0.3 repaired
+     - not read
+     - +17.4 SS, +9.9 FF (repaired)
+     - 0
+     - not run
+     - not measured
+     - ``fourth-order-loop.rst``

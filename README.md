@@ -41,12 +41,21 @@ It is not signed off and has not been routed in detail.
   branches) and mutants (28 of 30, 18 of 20) pass on it; nine planted RTL
   faults in the far taps, the staging and the band switch are each caught
   (`make planted-faults`). It synthesizes to 99,182 cells.
-* Open: the placed trial's gates (record "Fourth-order loop"). The best of
-  three trials at 1.125 GHz placed at +7.5 ps against the 25 ps that the
-  route takes, and ended the global-route repair at -1.5 ps (0 overflow)
-  against 0 ps, all 20 worst paths in the one-cycle recursion. Its cells are
-  735 ps on the worst loop paths, against 676 ps in release 1.1's signed-off
-  loop. The next job, closure and release 1.2, starts from there.
+* Closed: the placed trial's gates (record "Fourth-order loop", trial 7,
+  commit 746134d). At 1.125 GHz at the slow corner the placement stage
+  leaves +27.7 ps (gate 25 ps), the tree +14.1 ps, and the global-route
+  repair +0.3 ps with no overflow (gate 0 ps), hold +17.4 ps SS and +9.9 ps
+  FF. Trial 3 had placed at +7.5 ps and repaired to -1.5 ps. The causes
+  found: the recursion's launch flops were LVT (the repair sizes flops but
+  does not change their flavour), and its registers parted near the clock
+  tree's root, so that skew and derates took 38 ps of the worst path. The
+  placement stage now gives the quantizers' 1,258 input registers SLVT and
+  the clock tree stage builds the recursion's 868 ungated registers a
+  branch of their own. The margin at global route is 0.3 ps, and measured
+  on this trial the loss from placement to the unrepaired global route is
+  57.1 ps, more than the 25 ps margin that the stages carry.
+* Open: detailed routing, extraction, ECO and sign-off of the new netlist,
+  and release 1.2 (the next job).
   The L at 53% from the new netlist has a bounding box of 38,883 um2 against
   the specification's goal of 32,249 um2, which predates the loop and is
   listed in `signoff/pending`.
@@ -138,7 +147,14 @@ check holds the netlist to 1.5 times that planned size.
 - A coefficient macro holds six bands of 20 words; `BAND` requests of 6 to
   15 get an ERROR response (interface, Coefficient store).
 - The placement stage moves the far stages' digit copies onto their drivers
-  before its repair; the clock tree stage no longer mirrors cells.
+  and gives every register that starts a path into the digit registers the
+  SLVT flavour before its repair, repairs in passes until the legal
+  placement leaves 25 ps, no longer mirrors cells, and returns SLVT cells
+  with 150 ps or more of setup slack to LVT (the share falls from about 30%
+  to 21.8%).
+- The clock tree stage no longer mirrors cells, and builds the modulator's
+  recursion a branch of its own (eight groups, leaves of at most 12
+  registers), hung where it meets the register mean.
 - The timing model's clock-to-output tables are timed on the layout.
 - `make signoff` runs every part to its end; `make planted-faults` plants
   nine RTL faults in a copy and requires each to fail a bench run.
