@@ -524,6 +524,13 @@ moved). After the tree is built, each gate is moved to
 the register-tree net whose arrival, plus the gate's own branch and its wire,
 is closest to the register mean without passing it.
 
+The modulator's one-cycle recursion has a branch of its own: its 868 ungated
+registers (those that start a path into the digit registers, and the far
+digit copies and code level registers that capture from it) come off the
+clock net before the tree is built and hang on a branch of eight groups
+after it, so that its launch and capture registers share all but the
+branch's last two levels (plan, section Clock tree).
+
 The insertion budget is 300 ps. The DAC codes are timed against
 ``core_clk`` at the block's pin, so the tree's insertion delay is part of
 their path:
