@@ -387,6 +387,11 @@ the repaired one. By the first of these figures the placed slack does not
 cover the loss; the loss to the routed and extracted database, which the
 gate's wording names, is not measured by this record (see below).
 
+Sign-off's ``gatesim`` on trial 7's global-route database (a copy of the
+sign-off configuration with ``files.odb`` pointed at it, ``signoff run
+--only gatesim``): PASS, 22 of 22 items, 512 s. No other sign-off check was
+run on it.
+
 Earlier trials: trial 3 placed at +7.5 ps and ended the global-route repair
 at -1.5 ps; trial 6 B met the global-route gate (+1.9 ps) but placed at
 +24.9 ps.
