@@ -384,8 +384,9 @@ Measured on trial 7 itself, the loss from the placement estimate is larger
 than the stage margin: 57.1 ps to the unrepaired global route (+27.7 to
 -29.4 ps, 43.5 ps of it from the tree to the global route) and 27.4 ps to
 the repaired one. By the first of these figures the placed slack does not
-cover the loss; the loss to the routed and extracted database, which the
-gate's wording names, is not measured by this record (see below).
+cover the loss. To the routed and extracted database, which the gate's
+wording names, the loss is 18.3 ps, which the placed +27.7 ps covers (see
+"Detailed route of trial 7").
 
 Sign-off's ``gatesim`` on trial 7's global-route database (a copy of the
 sign-off configuration with ``files.odb`` pointed at it, ``signoff run
@@ -396,5 +397,47 @@ Earlier trials: trial 3 placed at +7.5 ps and ended the global-route repair
 at -1.5 ps; trial 6 B met the global-route gate (+1.9 ps) but placed at
 +24.9 ps.
 
-Not run: detailed routing, extraction and sign-off of the new netlist; the
-modulator placed alone.
+Detailed route of trial 7
+-------------------------
+
+Trial 7's tree database was routed by the route stage's own script
+(``flow/route.tcl`` of commit 746134d, eight threads), extracted by
+``flow/extract.tcl``, and timed with the extracted parasitics at both
+corners. The global route and its repair repeated trial 7's figures to the
+0.1 ps (-29.4 and +0.3 ps). The detailed router ended with 0 markers and 0
+antenna violations (25,181 violations after its first pass), 50% of the
+core's area in cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - placed
+     - +27.7
+     - not repaired
+     - not repaired
+   * - tree
+     - +14.1
+     - +17.4
+     - +14.6
+   * - global route, repaired
+     - +0.3
+     - +17.4
+     - +9.9
+   * - routed, extracted
+     - +9.4
+     - +8.9
+     - +5.0
+
+Routed, the worst endpoint is a digit register, ``u_modulator/g_slot[3].u_slot/held_digits_q[9]``,
+at +9.4 ps on a path that does not start in the slots, and the loop's own
+paths start at +17.6 ps (20 worst: +17.6 to +23.9 ps). Far-stage registers
+follow at +11.3 ps (``p3_i[103]``). Hold at FF is +5.0 ps. No ECO and no
+sign-off check ran on this database; the gates above are the trial's, and
+closure (ECO rounds, sign-off, the views) is the next job's.
+
+Not run: ECO, sign-off and hand-off views of the new netlist; the modulator
+placed alone.

@@ -283,3 +283,13 @@ column.
      - not run
      - not measured
      - ``fourth-order-loop.rst``
+   * - fourth-order loop, trial 7 routed in detail and extracted (commit 746134d's scripts)
+     - detailed route, extraction
+     - 99,182 synthesized
+     - +9.4 routed, extracted
+     - 0.0
+     - +8.9 SS, +5.0 FF
+     - 0
+     - 0
+     - 19,089 cells
+     - ``fourth-order-loop.rst``

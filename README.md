@@ -30,7 +30,8 @@ passed and none open. A fresh `make signoff` of bb0bdbf itself ends with
 release's own record. The figures in the table below are release 1.1's.
 
 Main carries the fourth-order loop in development, from commit 476573a on.
-It is not signed off and has not been routed in detail.
+It is not signed off; one trial of it has been routed in detail (record
+"Fourth-order loop", trial 7).
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
@@ -53,9 +54,12 @@ It is not signed off and has not been routed in detail.
   the clock tree stage builds the recursion's 868 ungated registers a
   branch of their own. The margin at global route is 0.3 ps, and measured
   on this trial the loss from placement to the unrepaired global route is
-  57.1 ps, more than the 25 ps margin that the stages carry.
-* Open: detailed routing, extraction, ECO and sign-off of the new netlist,
-  and release 1.2 (the next job).
+  57.1 ps, more than the 25 ps margin that the stages carry. Routed in
+  detail and extracted, the trial meets setup by +9.4 ps at SS and hold by
+  +8.9 ps SS and +5.0 ps FF, with 0 router markers; no ECO or sign-off
+  check ran on it.
+* Open: ECO, sign-off and views of the new netlist, and release 1.2 (the
+  next job).
   The L at 53% from the new netlist has a bounding box of 38,883 um2 against
   the specification's goal of 32,249 um2, which predates the loop and is
   listed in `signoff/pending`.
