@@ -174,11 +174,16 @@ foreach lane $lanes {
   bound_crossing [get_cells u_alignment/read_pointer_*] [registers "g_lane\[$lane\].u_receiver/u_read_*_sync/*"]
 }
 
-# status into hclk: levels and toggles, each synchronized alone and read as a level
+# status into hclk: levels, and event toggles that flip again only once their last flip has
+# come back from hclk, each synchronized alone and read as a level
 set status [get_cells {g_lane*.u_receiver/write_pointer_valid* u_alignment/underflow* u_alignment/alignment_lost*
   u_alignment/lane_error_seen* u_alignment/deferred_toggle* u_alignment/strobe_slip_toggle* u_alignment/released*
   u_config/store_valid* u_config/store_busy*}]
 bound_crossing $status [registers u_ahb/u_status/u_status_sync/*]
+
+# event toggles back into core: the level that hclk has taken, a flag of the two-phase handshake
+bound_crossing [get_cells {u_ahb/u_status/deferred_previous* u_ahb/u_status/slip_previous*}] \
+  [registers u_alignment/u_returned_sync/*]
 
 # bridge acknowledge, core idle and core reset into hclk: levels of the four-phase handshake
 bound_crossing [concat [get_cells {u_bridge/acknowledge* u_bridge/idle*}] [registers u_core_reset/*]] \

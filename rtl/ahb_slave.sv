@@ -31,6 +31,8 @@ module ahb_slave (
   input  logic [3:0]  lane_error_async,
   input  logic        deferred_toggle_async,
   input  logic        slip_toggle_async,
+  output logic        deferred_returned,
+  output logic        slip_returned,
   input  logic        released_async,
   input  logic        store_valid_async,
   input  logic        store_busy_async,
@@ -127,6 +129,8 @@ module ahb_slave (
     .clear                (status_clear),
     .clear_mask           (hwdata[14:0]),
     .irq_enable           (control[1]),
+    .deferred_returned    (deferred_returned),
+    .slip_returned        (slip_returned),
     .status_next          (status_next),
     .state                (state),
     .irq                  (irq)

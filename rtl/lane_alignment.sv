@@ -10,6 +10,8 @@ module lane_alignment (
   input  logic [3:0][5:0] write_pointer_gray_async,
   input  logic [3:0]     write_pointer_valid_async,
   input  logic [3:0]     lane_error_async,
+  input  logic           deferred_returned_async,
+  input  logic           strobe_slip_returned_async,
   output logic [3:0][5:0] read_pointer_gray,
   output logic [3:0]     read_pointer_valid,
   output logic [3:0]     buffer_read,
@@ -153,13 +155,40 @@ module lane_alignment (
     end
   end
 
+  // status events into hclk
+  // A toggle flips again only after hclk has returned its last flip, so events that come
+  // closer than the round trip are held and merged into one flip (the flags are sticky).
+  logic deferred_now;
+  logic strobe_slip_now;
+  logic deferred_held;
+  logic strobe_slip_held;
+  logic deferred_returned;
+  logic strobe_slip_returned;
+  logic deferred_send;
+  logic strobe_slip_send;
+
+  bit_synchronizer #(.Width(2)) u_returned_sync (
+    .clk       (clk),
+    .data_async({deferred_returned_async, strobe_slip_returned_async}),
+    .data      ({deferred_returned, strobe_slip_returned})
+  );
+
+  assign deferred_now     = !released & enabled & !error_held & point_hit & !release_now;
+  assign strobe_slip_now  = released & frame_strobe & (multiframe_count != 8'hff);
+  assign deferred_send    = (deferred_now | deferred_held) & (deferred_toggle == deferred_returned);
+  assign strobe_slip_send = (strobe_slip_now | strobe_slip_held) & (strobe_slip_toggle == strobe_slip_returned);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deferred_toggle    <= 1'b0;
       strobe_slip_toggle <= 1'b0;
+      deferred_held      <= 1'b0;
+      strobe_slip_held   <= 1'b0;
     end else begin
-      deferred_toggle    <= deferred_toggle ^ (!released & enabled & !error_held & point_hit & !release_now);
-      strobe_slip_toggle <= strobe_slip_toggle ^ (released & frame_strobe & (multiframe_count != 8'hff));
+      deferred_toggle    <= deferred_toggle ^ deferred_send;
+      strobe_slip_toggle <= strobe_slip_toggle ^ strobe_slip_send;
+      deferred_held      <= (deferred_held | deferred_now) & !deferred_send;
+      strobe_slip_held   <= (strobe_slip_held | strobe_slip_now) & !strobe_slip_send;
     end
   end
 

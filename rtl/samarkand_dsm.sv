@@ -142,6 +142,8 @@ module samarkand_dsm (
   logic [3:0]  status_lane_error;
   logic        status_deferred_toggle;
   logic        status_strobe_slip_toggle;
+  logic        status_deferred_returned;
+  logic        status_strobe_slip_returned;
   logic        released;
   logic        store_valid;
   logic        store_busy;
@@ -177,6 +179,8 @@ module samarkand_dsm (
     .lane_error_async     (status_lane_error),
     .deferred_toggle_async(status_deferred_toggle),
     .slip_toggle_async    (status_strobe_slip_toggle),
+    .deferred_returned    (status_deferred_returned),
+    .slip_returned        (status_strobe_slip_returned),
     .released_async       (released),
     .store_valid_async    (store_valid),
     .store_busy_async     (store_busy),
@@ -271,6 +275,8 @@ module samarkand_dsm (
     .write_pointer_gray_async (write_pointer_gray),
     .write_pointer_valid_async(write_pointer_valid),
     .lane_error_async         (lane_error),
+    .deferred_returned_async  (status_deferred_returned),
+    .strobe_slip_returned_async(status_strobe_slip_returned),
     .read_pointer_gray        (read_pointer_gray),
     .read_pointer_valid       (read_pointer_valid),
     .buffer_read              (buffer_read),

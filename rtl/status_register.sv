@@ -17,6 +17,8 @@ module status_register (
   input  logic        clear,
   input  logic [14:0] clear_mask,
   input  logic        irq_enable,
+  output logic        deferred_returned,
+  output logic        slip_returned,
   output logic [14:0] status_next,
   output logic [7:0]  state,
   output logic        irq
@@ -56,6 +58,10 @@ module status_register (
 
   assign deferred_event = settled && deferred_toggle != deferred_previous;
   assign slip_event = settled && slip_toggle != slip_previous;
+
+  // the level taken so far goes back to the core, which flips a toggle only once it has returned
+  assign deferred_returned = deferred_previous;
+  assign slip_returned = slip_previous;
 
   // sticky flags, cleared by writing 1 unless the cause is still present
   logic [14:0] status;

@@ -197,6 +197,8 @@ module config_tb;
     .lane_error_async     (lane_error_async),
     .deferred_toggle_async(deferred_toggle_async),
     .slip_toggle_async    (slip_toggle_async),
+    .deferred_returned    (),
+    .slip_returned        (),
     .released_async       (released_async),
     .store_valid_async    (store_valid),
     .store_busy_async     (store_busy),

@@ -126,6 +126,8 @@ module lane_alignment_tb;
     .write_pointer_gray_async (write_pointer_gray),
     .write_pointer_valid_async(write_pointer_valid),
     .lane_error_async         (lane_error),
+    .deferred_returned_async  (deferred_toggle),
+    .strobe_slip_returned_async(strobe_slip_toggle),
     .read_pointer_gray        (read_pointer_gray),
     .read_pointer_valid       (read_pointer_valid),
     .buffer_read              (buffer_read),
