@@ -516,7 +516,14 @@ no comments, so the table below is the reference for it.
        deferred and strobe slip toggles, released, store valid and store busy
        to ``u_ahb/u_status/u_status_sync``
      - both
-     - levels and toggles, each synchronized alone and read as a level
+     - levels, each synchronized alone and read as a level. A toggle flips
+       again only after the level that ``hclk`` has taken has come back to
+       the core, so every toggle level is held until ``hclk`` has taken it
+   * - the same
+     - ``u_ahb/u_status/deferred_previous`` and ``slip_previous`` to
+       ``u_alignment/u_returned_sync``
+     - both
+     - levels of the toggles' two-phase handshake
    * - the same
      - ``u_bridge/acknowledge``, ``u_bridge/idle`` and the core reset
        synchronizer to ``u_ahb/u_bridge/u_core_sync``

@@ -187,9 +187,9 @@ the first released sample.
 
 A link restart is ``CTRL.link_enable`` written 0 and then 1. Writing
 ``NCO.run`` 0 while released stops the link in the same way, without an
-error. While it is 0
-the core does not read, holds its read pointers at 0 with their valid flag
-low, clears its error state, and drives the idle code.
+error. While either is 0 the core does not read, holds its read pointers at
+0 with their valid flag low, and drives the idle code. Only ``link_enable``
+0 clears its error state.
 
 Read and write pointers cross between the lane and core domains as 6-bit
 Gray codes with a valid flag beside each. A pointer changes by at most one
@@ -296,6 +296,11 @@ and insert wait states; every other register answers with no wait state.
      - RW
      - sine tables, see "Sine tables"
 
+``STATE`` fields reach ``hclk`` through two-flop synchronizers and show a
+change of their source register within three ``hclk`` cycles.
+``lane_aligned[N]`` is lane N's write-pointer valid flag, and
+``core_in_reset`` reads 0 in the four settle cycles after ``hresetn``.
+
 ``STATUS`` flags are set by the event named and cleared by writing 1; a flag
 whose cause is still present is set again in the next cycle. The cause of
 ``lane_error``, ``underflow`` and ``alignment_lost`` lasts until the next link
@@ -320,7 +325,9 @@ released stream undisturbed.
        reset
    * - 12
      - ``deferred``
-     - a release point passed without release while enabled
+     - a release point passed without release while ``link_enable``,
+       ``NCO.run``, a valid store, a band in force and an aligned counter
+       allowed one, and no error was held
    * - 13
      - ``strobe_slip``
      - strobe realigned the multiframe counter while released
@@ -347,7 +354,7 @@ A ``swap`` makes the shadow active and then copies the new active macro into
 the new shadow, word by word. ``STORE.busy`` is 1 from the swap until the
 copy ends, and an AHB access to ``COEF`` or ``STORE`` waits for the copy to
 end (wait states). A swap requested while a band switch is pending is
-performed after the switch has been applied.
+performed once that switch has been applied.
 
 After a core reset the store is invalid and no band is in force, as given
 under "Core reset alone". A band comes into force only through a switch, and
@@ -359,8 +366,8 @@ later swap is always accepted.
 A write to ``BAND.request`` of 0 to 5 starts a band switch. A write of 6 to
 15 gets an ERROR response and changes nothing. During the next full
 multiframe the 20 words of the requested band are read from the active
-macro into staging registers; at the following multiframe boundary
-(count 0, cycle B) the new band takes effect, frequency word and loop fields
+macro into staging registers; at the next boundary that the counter
+reaches from count 255 (count 0, cycle B) the new band takes effect, frequency word and loop fields
 alike, for the group of four output samples whose codes appear at the DAC port
 at edge E(B+12) and for every later group. The modulator's feedback from
 errors two to four cycles back starts again from zero at that group, so its
@@ -498,7 +505,9 @@ the modulator's field registers) and change nothing at the ports.
        after the reset applies the requested band
      -
    * - multiframe counter
-     - unaligned until the next ``frame_strobe``
+     - counts from the reset, unaligned until the next ``frame_strobe``;
+       band switches follow this count, and only the release waits for the
+       strobe
      - keeps ``frame_strobe`` running
 
 Software can take these steps in any order, because the release waits for

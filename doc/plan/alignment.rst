@@ -28,9 +28,9 @@ not advance ``w``.
 
 A word that is not in frame while aligned is a framing error. The lane drops
 ``write_pointer_valid`` in that edge, returns its pointer to 0 in the next
-edge and searches again from the word after the error. The flag rises only
-when the lane is aligned and the pointer has not jumped for four ``rxN_clk``
-cycles. When the word right after the error is itself a marker, the lane
+edge and searches again from the word after the error. The flag rises at
+the first edge at which the lane is aligned and the pointer has not jumped
+for four ``rxN_clk`` cycles. A lane reset counts as a jump. When the word right after the error is itself a marker, the lane
 aligns on it at once, so the pointer goes from its old value to 1 with the
 flag already low, and the flag still waits four cycles after that jump.
 
@@ -94,8 +94,17 @@ The core decodes each synchronized write pointer into a register and
 compares it with the window in the next cycle. ``multiframe_count`` becomes 0
 in the cycle after ``frame_strobe`` is high, and the counter is aligned once
 a strobe has been seen since the core reset. A strobe in any cycle but the
-one with count 255 realigns the counter and, while released, toggles
-``strobe_slip_toggle``.
+one with count 255 realigns the counter and, while released, is a strobe
+slip event.
+
+Strobe slip and deferred events reach ``hclk`` as flips of
+``strobe_slip_toggle`` and ``deferred_toggle``. A toggle flips again only
+once the level that ``u_status`` has taken has come back through
+``u_returned_sync``, about three ``hclk`` and three core cycles after the
+flip. An event in between is held and sent as the next flip, and events held
+together make one flip. Every event therefore sets its sticky flag, however
+close the events come, and every toggle level lasts until ``hclk`` has taken
+it.
 
 The release cycle ``R`` is the cycle in which ``multiframe_count`` equals
 ``RELEASE.point`` and ``buffer_read`` is high with address 0. The decision is
@@ -109,8 +118,10 @@ taken in cycle ``R - 1`` and needs all of the following:
   edge that starts cycle ``R - 4``, in the release window;
 - every lane's flag, as taken at the edge that starts cycle ``R - 2``, high.
 
-When the conditions fail at the release point while the link is enabled and
-no error is held, ``deferred_toggle`` toggles and the core waits for the
+When a release point passes without release while ``link_enable``,
+``NCO.run``, a valid store, a band in force and an aligned counter allowed
+one, and no error is held, a deferred event is sent on ``deferred_toggle``
+and the core waits for the
 same count of the next multiframe. After release the core reads every buffer
 at address ``j mod 32`` in cycle ``R + 4j`` and its read pointer steps to
 ``j + 1`` at the edge that ends that cycle, when the macro has taken the
@@ -409,7 +420,7 @@ top-level testbench, because they involve the whole latency.
      - no overflow judged before the read valid flag has settled
    * - strobe slip
      - a misplaced strobe moves the boundary unseen
-     - realignment while released toggles ``strobe_slip_toggle``; the reads
+     - realignment while released is sent on ``strobe_slip_toggle``; the reads
        go on, since they do not follow the counter once released
      - strobe slip (stream undisturbed, no error)
    * - stop without error

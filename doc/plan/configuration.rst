@@ -101,7 +101,9 @@ cause is still present always reads 1.
    * - ``deferred``, ``strobe_slip``
      - a change of the synchronized toggle; changes in the four settle cycles
        after ``hresetn`` are not flags, because the synchronizer reads 0 until
-       it has filled
+       it has filled. The level taken (``deferred_previous``,
+       ``slip_previous``) goes back to the core, which flips the toggle again
+       only once it has returned
    * - ``core_reset``
      - the hclk side's view of the core reset (``STATE.core_in_reset``)
 
@@ -333,8 +335,9 @@ the boundary cycle; the apply is taken on the edge that ends count 255.
    * - P+3 to P+22
      - each word is loaded into its staging register through its own clock
        gate
-   * - count 255 of the same multiframe
-     - the switch is applied on the edge that ends this cycle
+   * - the first count 255 after the prefetch
+     - the switch is applied on the edge that ends it. A count 0 made by a
+       realigning strobe can start a prefetch but applies no switch
    * - next count 0 (B)
      - ``nco_frequency`` and ``BAND.active`` hold the new band; a deferred
        swap starts
@@ -365,7 +368,9 @@ Where requests meet
      - pending until the first swap, then as above
    * - swap while a switch is pending and the store is valid
      - accepted; ``STORE.busy`` is 1 at once, the swap starts in the boundary
-       cycle in which the switch has been applied, and the switch uses the
+       cycle in which the switch pending at the swap request is applied, also
+       when a waiting request becomes pending there; that request's prefetch
+       reads the new active macro one multiframe later. The switch uses the
        table that was active before the swap
    * - swap while the store is invalid and a switch is pending
      - performed at once, since no switch can start before it

@@ -147,8 +147,9 @@ and those of the second 158460, -34496, 8200 and -1092.
 ``rtl/halfband_coefficients.sv``, which gives the RTL every term as a pair,
 a shift and a sign for each allowed tap count.
 
-With P pairs, input sample x[n] and window x[n] to x[n-2P+1], the two
-outputs of group n are:
+Each coefficient is taken in canonical signed-digit form (no two adjacent
+nonzero digits), one term per nonzero digit. With P pairs, input sample x[n]
+and window x[n] to x[n-2P+1], the two outputs of group n are:
 
 * ``out[0]`` = sat(floor((K + sum of terms) / 2\ :sup:`5`)), where the pair
   sum p\ :sub:`k` = x[n-P+1+k] + x[n-P-k] is exact, a term with digit

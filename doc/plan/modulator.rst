@@ -36,7 +36,8 @@ For slot ``s`` of cycle ``m``, with complex values written as I + jQ:
 ``b_2``, ``b_3``, ``b_4``, ``k_1`` and ``k_2`` are the band's fields, and products are complex, so that the
 real and imaginary parts of each tap couple the I and Q errors into both
 quantizers. The error is split into a first digit ``d`` (steps of 1/8), a
-second digit ``c`` (steps of 1/32) and a remainder ``r`` that is dropped. Each
+second digit ``c`` (steps of 1/32) and a remainder ``r`` that is dropped.
+d = floor(8e + 1/2) and c = floor(32(e - d/8) + 1/2), so both round half up. Each
 digit is a small signed integer, so every tap product is a selection of one,
 two, three or four times a stored coefficient.
 
