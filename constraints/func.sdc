@@ -182,7 +182,7 @@ set status [get_cells {g_lane*.u_receiver/write_pointer_valid* u_alignment/under
 bound_crossing $status [registers u_ahb/u_status/u_status_sync/*]
 
 # event toggles back into core: the level that hclk has taken, a flag of the two-phase handshake
-bound_crossing [get_cells {u_ahb/u_status/deferred_previous* u_ahb/u_status/slip_previous*}] \
+bound_crossing [get_cells {u_ahb/u_status/deferred_returned* u_ahb/u_status/slip_returned*}] \
   [registers u_alignment/u_returned_sync/*]
 
 # bridge acknowledge, core idle and core reset into hclk: levels of the four-phase handshake

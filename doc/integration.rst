@@ -520,7 +520,7 @@ no comments, so the table below is the reference for it.
        again only after the level that ``hclk`` has taken has come back to
        the core, so every toggle level is held until ``hclk`` has taken it
    * - the same
-     - ``u_ahb/u_status/deferred_previous`` and ``slip_previous`` to
+     - ``u_ahb/u_status/deferred_returned`` and ``slip_returned`` to
        ``u_alignment/u_returned_sync``
      - both
      - levels of the toggles' two-phase handshake

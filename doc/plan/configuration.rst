@@ -101,8 +101,8 @@ cause is still present always reads 1.
    * - ``deferred``, ``strobe_slip``
      - a change of the synchronized toggle; changes in the four settle cycles
        after ``hresetn`` are not flags, because the synchronizer reads 0 until
-       it has filled. The level taken (``deferred_previous``,
-       ``slip_previous``) goes back to the core, which flips the toggle again
+       it has filled. The level taken (``deferred_returned``,
+       ``slip_returned``) goes back to the core, which flips the toggle again
        only once it has returned
    * - ``core_reset``
      - the hclk side's view of the core reset (``STATE.core_in_reset``)
