@@ -255,12 +255,15 @@ Runs
        clock phase and delay): every lane at 28 and at 1 word, and at 29
        and 0 words, each at the earliest and the latest capture that shows
        that many words; with 24 words of skew, lane 0 at 28 and 29 words or
-       lane 3 at 1 and 0 words
+       lane 3 at 1 and 0 words; then release point 0 with every lane
+       deferring, and an extra strobe at count 253 or 254, so two deferrals
+       one or two cycles apart, fifteen pairs each across every phase of
+       ``hclk`` against ``core_clk``
      - release without error, bit-exact and at the same latency, where every
        lane shows 1 to 28 words (the plan's ``W = ceil((P - 8 - c) / 4)``);
        idle codes, ``STATUS.deferred`` and no release where a lane shows 0
-       or 29
-     - DR-5
+       or 29; ``STATUS.deferred`` set after every pair
+     - DR-5, the ``deferred_toggle`` handshake
    * - ``bridge``
      - table writes in the cycle of the fall of ``core_rst_n`` and in each of
        the next four ``hclk`` cycles; core resets of one or two core cycles
@@ -282,13 +285,16 @@ Runs
        answered OKAY returns its own word
      - DR-9, the bridge model's counterexamples
    * - ``strobe``
-     - a stray strobe while running; a core reset with the strobe stopped
+     - a stray strobe while running; two strobes one or two cycles apart
+       while running, fifteen pairs each across every phase of ``hclk``
+       against ``core_clk``; a core reset with the strobe stopped
        and a strobe on the second edge out of reset, then a late strobe
      - ``STATUS.strobe_slip``, no slip once steady and the same latency
-       after a restart; no release and idle codes for three multiframes
+       after a restart; ``STATUS.strobe_slip`` set after every pair; no
+       release and idle codes for three multiframes
        without a strobe; release after the late strobe at the absolute
        latency
-     - R2-4, DR-10
+     - R2-4, DR-10, the ``strobe_slip_toggle`` handshake
    * - ``pointer_jump``
      - sixteen link restarts at random points with the lanes running
      - same latency, bit-exact after each, no error flag

@@ -2311,6 +2311,87 @@ module samarkand_dsm_tb;
     expect_status(32'h0, 32'h0FFF, "STATUS after the bridge cases");
   endtask
 
+  // pairs of STATUS events by flag (strobe_slip, deferred) and extra strobe count (253, 254)
+  localparam int PairsPerVariant = 15;
+  int     pairs_checked [2][2];
+  int     pairs_missed [2][2];
+  longint pair_phases [4][$];
+
+  function automatic longint hclk_phase_ps(input longint tick);
+    return ((edge_ps(tick) - hclk_start_ps) % hclk_ps + hclk_ps) % hclk_ps;
+  endfunction
+
+  function automatic string flag_name(input int flag);
+    return flag == 0 ? "strobe_slip" : "deferred";
+  endfunction
+
+  // one extra strobe ahead of the regular one that ends at boundary, with the flag cleared
+  // before it and read back at read_edge
+  task automatic status_pair(input int flag, input int variant, input longint boundary, input longint read_edge);
+    logic [31:0] mask;
+    logic [31:0] data;
+    longint phase;
+    string what;
+    mask = flag == 0 ? StatusSlip : StatusDeferred;
+    phase = hclk_phase_ps(boundary);
+    what = $sformatf("%s, extra strobe at count %0d, boundary edge %0d ps after an hclk edge",
+                     flag_name(flag), 253 + variant, phase);
+
+    write_register(StatusAddress, mask, 0, {what, ", clear"});
+    expect_status(32'h0, mask, {what, ", after the clear"});
+    if (cycle > boundary - 8) begin
+      fail($sformatf("%s: clear ended at cycle %0d, too close to the boundary at %0d", what, cycle, boundary));
+      return;
+    end
+    strobe_extra = boundary - 3 + variant;
+
+    wait_until(read_edge);
+    read_register(StatusAddress, data, 0, {what, ", read"});
+    reads_checked++;
+    pairs_checked[flag][variant]++;
+    pair_phases[2 * flag + variant].push_back(phase);
+    if ((data & mask) == 0) begin
+      pairs_missed[flag][variant]++;
+      fail($sformatf("%s: STATUS read %08h at count %0d, %s lost after two events",
+                     what, data, count_at(cycle), flag_name(flag)));
+    end
+  endtask
+
+  task automatic report_pairs(input int flag);
+    longint widest;
+    longint gap;
+    for (int variant = 0; variant < 2; variant++) begin
+      pair_phases[2 * flag + variant].sort();
+      widest = 0;
+      foreach (pair_phases[2 * flag + variant][index]) begin
+        if (index == 0)
+          gap = pair_phases[2 * flag + variant][0] + hclk_ps - pair_phases[2 * flag + variant][$];
+        else
+          gap = pair_phases[2 * flag + variant][index] - pair_phases[2 * flag + variant][index - 1];
+        if (gap > widest) widest = gap;
+      end
+      $display("%s, extra strobe at count %0d: %0d pairs checked, %0d missed, widest gap in hclk phase %0d ps",
+               flag_name(flag), 253 + variant, pairs_checked[flag][variant], pairs_missed[flag][variant], widest);
+      if (pairs_checked[flag][variant] < PairsPerVariant)
+        fail($sformatf("%s, extra strobe at count %0d: %0d of %0d pairs checked",
+                       flag_name(flag), 253 + variant, pairs_checked[flag][variant], PairsPerVariant));
+    end
+  endtask
+
+  // The variants alternate from one multiframe to the next. A multiframe steps the boundary
+  // by 84 ps against hclk, so each variant covers the hclk period in steps of 168 ps.
+  task automatic status_pairs(input int flag, input longint lead, input longint read_offset);
+    longint multiframe;
+    longint boundary;
+    multiframe = multiframe_at(cycle + lead);
+    for (int pair = 0; pair < 2 * PairsPerVariant; pair++) begin
+      boundary = boundary_edge(multiframe + pair + 1);
+      wait_until(boundary - lead);
+      status_pair(flag, pair % 2, boundary, boundary + read_offset);
+    end
+    report_pairs(flag);
+  endtask
+
   task automatic run_strobe();
     longint slip_edge;
     longint first_edge;
@@ -2334,6 +2415,12 @@ module samarkand_dsm_tb;
     clear_status();
     wait_cycles(2 * MultiframeCycles);
     expect_status(32'h0, StatusSlip, "no slip once the strobe is steady again");
+
+    // slip pairs, each flag cleared at count 176 and read at count 150 of the next multiframe
+    expect_register(StateAddress, 32'h1, 32'h1, "STATE released before the slip pairs");
+    status_pairs(0, 80, 150);
+    expect_register(StateAddress, 32'h1, 32'h1, "STATE released after the slip pairs");
+    expect_status(32'h0, 32'h0FFF, "STATUS after the slip pairs");
     restart_quiet("restart after a slip", found_edge, start);
 
     // R2-4: a core reset with the strobe stopped; a strobe on the second edge after
@@ -2455,7 +2542,28 @@ module samarkand_dsm_tb;
     window_case(capture, "24 words of skew, lane 0 at 29 words");
     capture = '{-8.0 + epsilon, 50.9, 33.3, 88.0 + epsilon};
     window_case(capture, "24 words of skew, lane 3 at 0 words");
+
+    // figures first, since the deferral pairs move the release point
     print_latency_figures(0);
+
+    // point 0 with every marker captured 20 to 70 cycles after the boundary, so every
+    // release point defers
+    set_link(0);
+    wait_cycles(30);
+    release_point = 0;
+    write_register(ReleaseAddress, 32'h0, 0, "release point 0");
+    for (int lane = 0; lane < 4; lane++) place_marker(lane, (20 + random_below(51)) * core_ps);
+    wait_cycles(2 * MultiframeCycles);
+    wait_aligned(4'hF, "deferral pairs");
+    clear_status();
+    set_link(1);
+    wait_until(boundary_edge(multiframe_at(cycle) + 2) + 60);
+    expect_status(StatusDeferred, StatusDeferred | 32'h0FFF, "deferred with point 0 before the pairs");
+
+    // deferral pairs, each flag cleared at count 106 and read at count 60 of the next multiframe
+    status_pairs(1, 150, 60);
+    expect_register(StateAddress, 32'h0, 32'h1, "STATE not released after the deferral pairs");
+    expect_status(32'h0, 32'h0FFF, "STATUS after the deferral pairs");
   endtask
 
 endmodule
