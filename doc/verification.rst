@@ -255,14 +255,17 @@ Runs
        clock phase and delay): every lane at 28 and at 1 word, and at 29
        and 0 words, each at the earliest and the latest capture that shows
        that many words; with 24 words of skew, lane 0 at 28 and 29 words or
-       lane 3 at 1 and 0 words; then release point 0 with every lane
-       deferring, and an extra strobe at count 253 or 254, so two deferrals
-       one or two cycles apart, fifteen pairs each across every phase of
-       ``hclk`` against ``core_clk``
+       lane 3 at 1 and 0 words; in the three cases at 1 word, lane 0, 2 or
+       3 leaves reset on the marker of the release multiframe; then release
+       point 0 with every lane deferring, and an extra strobe at count 253
+       or 254, so two deferrals one or two cycles apart, fifteen pairs each
+       across every phase of ``hclk`` against ``core_clk``
      - release without error, bit-exact and at the same latency, where every
        lane shows 1 to 28 words (the plan's ``W = ceil((P - 8 - c) / 4)``);
        idle codes, ``STATUS.deferred`` and no release where a lane shows 0
-       or 29; ``STATUS.deferred`` set after every pair
+       or 29; a lane out of reset on its marker defers the release by one
+       multiframe, since its flag waits four lane cycles after the reset;
+       ``STATUS.deferred`` set after every pair
      - DR-5, the ``deferred_toggle`` handshake
    * - ``bridge``
      - table writes in the cycle of the fall of ``core_rst_n`` and in each of

@@ -2470,8 +2470,24 @@ module samarkand_dsm_tb;
     return words <= 0.0 ? 0 : int'($ceil(words));
   endfunction
 
-  // one restart with the lanes' marker captures at the given core cycles after the boundary
-  task automatic window_case(input real capture [4], input string what);
+  // Holds lane in reset and releases it so that its next marker is taken on the third edge,
+  // the first out of reset.
+  task automatic leave_reset_on_marker(input int lane);
+    longint marker;
+    @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 0;
+    marker = (lane_word_index(lane) / 64 + 1) * 64;
+    while (lane_word_index(lane) != marker - 2) @(negedge rx_clk[lane]);
+    @(posedge rx_clk[lane]);
+    #((1 + random_below(core_ps)) * 1ps);
+    rx_rst_n[lane] = 1;
+  endtask
+
+  // One restart with the lanes' marker captures at the given core cycles after the boundary.
+  // A late lane leaves reset on the release multiframe's marker. Its flag then rises no sooner
+  // than four lane cycles after the reset, after the decision, so the release comes one
+  // multiframe later.
+  task automatic window_case(input real capture [4], input string what, input int late_lane = -1);
     longint multiframe;
     longint from_edge;
     longint found_edge;
@@ -2484,7 +2500,7 @@ module samarkand_dsm_tb;
     end
     note($sformatf("%s: marker captures %0.1f %0.1f %0.1f %0.1f cycles after the boundary, lanes show %0d %0d %0d %0d words, %s",
                    what, capture[0], capture[1], capture[2], capture[3], shown[0], shown[1], shown[2], shown[3],
-                   in_window ? "release expected" : "deferral expected"));
+                   !in_window ? "deferral expected" : late_lane >= 0 ? $sformatf("lane %0d late, deferral and release expected", late_lane) : "release expected"));
     set_link(0);
     wait_cycles(30);
     for (int lane = 0; lane < 4; lane++) place_marker(lane, longint'(capture[lane] * real'(core_ps)));
@@ -2495,7 +2511,16 @@ module samarkand_dsm_tb;
     multiframe = multiframe_at(cycle) + 2;
     from_edge = cycle;
     enable_link_for(multiframe);
-    if (in_window) begin
+    if (late_lane >= 0) begin
+      leave_reset_on_marker(late_lane);
+      checks++;
+      if (multiframe_at(cycle) != multiframe)
+        fail($sformatf("%s: lane %0d left reset at cycle %0d, outside multiframe %0d", what, late_lane, cycle, multiframe));
+    end
+    if (in_window && late_lane >= 0) begin
+      expect_release(multiframe + 1, from_edge, 128, what, found_edge);
+      expect_status(StatusDeferred, StatusDeferred | 32'h0FFF, {what, ", STATUS after the deferral"});
+    end else if (in_window) begin
       expect_release(multiframe, from_edge, 128, what, found_edge);
       expect_status(32'h0, 32'h0FFF, {what, ", STATUS after the release"});
     end else begin
@@ -2525,9 +2550,9 @@ module samarkand_dsm_tb;
     foreach (capture[lane]) capture[lane] = -28.0 + epsilon;
     window_case(capture, "no skew, 29 words, earliest capture");
     foreach (capture[lane]) capture[lane] = 84.0 + epsilon;
-    window_case(capture, "no skew, 1 word, earliest capture");
+    window_case(capture, "no skew, 1 word, earliest capture, lane 0 late", 0);
     foreach (capture[lane]) capture[lane] = 88.0 - epsilon;
-    window_case(capture, "no skew, 1 word, latest capture");
+    window_case(capture, "no skew, 1 word, latest capture, lane 2 late", 2);
     foreach (capture[lane]) capture[lane] = 88.0 + epsilon;
     window_case(capture, "no skew, 0 words, earliest capture");
     foreach (capture[lane]) capture[lane] = 92.0 - epsilon;
@@ -2537,7 +2562,7 @@ module samarkand_dsm_tb;
     capture = '{-24.0 + epsilon, 10.3, 45.7, 72.0 + epsilon};
     window_case(capture, "24 words of skew, lane 0 at 28 words");
     capture = '{-8.0 - epsilon, 20.5, 61.2, 88.0 - epsilon};
-    window_case(capture, "24 words of skew, lane 3 at 1 word");
+    window_case(capture, "24 words of skew, lane 3 at 1 word and late", 3);
     capture = '{-24.0 - epsilon, 30.1, 5.5, 72.0 - epsilon};
     window_case(capture, "24 words of skew, lane 0 at 29 words");
     capture = '{-8.0 + epsilon, 50.9, 33.3, 88.0 + epsilon};
