@@ -121,7 +121,8 @@ model's catalogue of 16 bands, 20 words each (band ``b`` word ``w`` on line
        ``pointer_jump``; ``bridge`` uses its table
    * - ``band_switch``
      - two tones at full scale, 2,560 samples, band 13 switched to band 3
-       at group 1,935
+       at group 1,935, with stretches that put a mixer sum of every slot
+       and part exactly on a rounding half step
      - 1
      - 2,560
      - ``band_switch``, ``config``
@@ -148,6 +149,16 @@ and the switch applied at the boundary ``B`` eight multiframes after the
 release multiframe, the new band holds from the group at ``E(B + 12)``, group
 ``256 * 8 + 12 - 96 - 29``. The bench writes ``BAND`` at count 64 two
 multiframes before that boundary.
+
+The mixer rounds each sum to the nearest step of ``2^15``, so a small error
+in a product shows in the codes only where the sum lies close to a half step,
+and tones almost never put one there. The ``band_switch`` case therefore
+holds eight constant stretches of 32 samples, one every 64 samples from
+sample 128 on, whose values the generator solves from the model's sine and
+cosine. Each stretch puts a sum of one slot exactly on a half step in one
+part and one LSB below a half step in the other, with bit 3 set in both
+inputs. Every slot and part thus meets both, and an error of either sign
+moves a code.
 
 Runs
 ----
@@ -231,7 +242,8 @@ Runs
      - traffic on catalogue band 13 (store band 1), a switch to catalogue
        band 3 (store band 3) requested two multiframes ahead
      - every group against the model across the switch, whose far part
-       starts again from zero; ``BAND`` after it
+       starts again from zero, and across the stretches on rounding half
+       steps; ``BAND`` after it
      - DR-6
    * - ``lane_errors``
      - after release: a framing error in the lane field, in the word field,

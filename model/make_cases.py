@@ -15,6 +15,7 @@ tests/cases/bands/NN/ holds one such case for catalogue band NN.
 """
 
 import argparse
+import itertools
 import math
 import os
 
@@ -32,6 +33,10 @@ STRIDE = 256
 RELEASE_POINT = 0x60
 FULL_SCALE = 32767
 BAND_LIMIT = 0.08
+STEP = 1 << nco.PRODUCT_SHIFT
+HALF_STEP = STEP >> 1
+STRETCH = 32
+SETTLED = 16
 
 
 def tones(length, bins, peak, seed):
@@ -62,6 +67,67 @@ def full_scale_two_tones(length, seed):
     signal = sum(np.exp(2j * math.pi * (offset * n + rng.random())) for offset in offsets)
     signal *= FULL_SCALE / np.max(np.maximum(np.abs(signal.real), np.abs(signal.imag)))
     return np.round(signal.real).astype(np.int64), np.round(signal.imag).astype(np.int64)
+
+
+def mixer_terms(sine, cosine, part):
+    """Factors of x and y in the mixer sum of `part`: x cos - y sin for I, x sin + y cos for Q."""
+    return (cosine, -sine) if part == "i" else (sine, cosine)
+
+
+def solve_pair(first, second):
+    """x and y in [-2^14, 2^14) with a x + b y = r mod 2^15 for both (a, b, r), or None."""
+    (a1, b1, r1), (a2, b2, r2) = first, second
+    determinant = (a1 * b2 - a2 * b1) % STEP
+    if determinant % 2 == 0:
+        return None
+    inverse = pow(determinant, -1, STEP)
+    x = inverse * (r1 * b2 - r2 * b1) % STEP
+    y = inverse * (a1 * r2 - a2 * r1) % STEP
+    return tuple(v - STEP if v >= HALF_STEP else v for v in (x, y))
+
+
+def half_step_stretches(values, frequencies, first):
+    """Constant stretches from sample `first` on that put a mixer sum of every slot and part on a
+    rounding half step, and another one LSB below it, with bit 3 set in x and in y.
+
+    A sum on the half step moves its output only if it comes out low, and one just below only if
+    it comes out high, so both catch a small error in either direction. Stretch k begins at sample
+    first + 2 k STRETCH and is settled from its SETTLED-th group on.
+    """
+    phases = nco.group_phases(frequencies)
+    sine, cosine = nco.sine_cosine(phases)
+    targets = [(slot, ("i", "q") if turn == 0 else ("q", "i"))
+               for slot in range(SLOTS) for turn in range(2)]
+    hits = []
+    for k, (slot, parts) in enumerate(targets):
+        begin = first + 2 * k * STRETCH
+        settled = range(begin + SETTLED, begin + STRETCH)
+        found = None
+        for on_group, below_group in itertools.product(settled, settled):
+            a1, b1 = mixer_terms(int(sine[on_group, slot]), int(cosine[on_group, slot]), parts[0])
+            a2, b2 = mixer_terms(int(sine[below_group, slot]), int(cosine[below_group, slot]), parts[1])
+            pair = solve_pair((a1, b1, -HALF_STEP), (a2, b2, -HALF_STEP - 1))
+            if pair is not None and all(v & 8 for v in pair):
+                found = pair, on_group, below_group
+                break
+        if not found:
+            raise ValueError("no half-step stretch for slot %d from sample %d" % (slot, begin))
+        (x, y), on_group, below_group = found
+        values[0][begin:begin + STRETCH] = x
+        values[1][begin:begin + STRETCH] = y
+        hits.append((on_group, slot, parts[0], 0))
+        hits.append((below_group, slot, parts[1], -1))
+
+    # check every hit on the model's own mixer
+    wide_i = samarkand.interpolate(values[0]).reshape(-1, SLOTS)
+    wide_q = samarkand.interpolate(values[1]).reshape(-1, SLOTS)
+    for group, slot, part, offset in hits:
+        x, y = int(wide_i[group, slot]), int(wide_q[group, slot])
+        a, b = mixer_terms(int(sine[group, slot]), int(cosine[group, slot]), part)
+        total = a * x + b * y + HALF_STEP
+        if total % STEP != offset % STEP or not (x & 8 and y & 8):
+            raise ValueError("stretch misses group %d slot %d part %s" % (group, slot, part))
+    return hits
 
 
 def write_hex(path, values, digits):
@@ -114,14 +180,18 @@ def main():
     write_case(options.out, "restarts", samarkand.pack_samples(*values), 512, 4, band=2)
 
     # band switch between distant carriers at full scale, after a burst of corner samples that
-    # drives every interpolator and the mixer into saturation
+    # drives every interpolator and the mixer into saturation, and constant stretches on the
+    # mixer's rounding half steps
     length = 2560
     values = tones(length, [-150, 97], FULL_SCALE - 64, 13)
     burst = np.where((np.arange(64) // 8) % 2 == 0, FULL_SCALE, -FULL_SCALE - 1)
     values[0][:64] = burst
     values[1][:64] = burst
+    switch_at = samarkand.switch_group(RELEASE_POINT, 8)
+    schedule = [(0, band_words(13)), (switch_at, band_words(3))]
+    half_step_stretches(values, samarkand.frequencies_per_group(schedule, length), 128)
     write_case(options.out, "band_switch", samarkand.pack_samples(*values), length, 1, band=13,
-               switch_band=3, switch_at=samarkand.switch_group(RELEASE_POINT, 8))
+               switch_band=3, switch_at=switch_at)
 
     # every catalogue band alone from the first sample, under the full-scale two tones
     for band in range(len(BANDS)):
