@@ -17,6 +17,8 @@ module status_register (
   input  logic        clear,
   input  logic [14:0] clear_mask,
   input  logic        irq_enable,
+  output logic        deferred_returned,
+  output logic        slip_returned,
   output logic [14:0] status_next,
   output logic [7:0]  state,
   output logic        irq
@@ -44,18 +46,18 @@ module status_register (
 
   // toggle events; the first cycles after hresetn only track the level,
   // because the synchronizer reads 0 until it has filled
-  logic deferred_previous;
-  logic slip_previous;
+  // the level taken also goes back to the core, which flips a toggle again
+  // only once that level has returned
   logic deferred_event;
   logic slip_event;
 
   always_ff @(posedge clk) begin
-    deferred_previous <= deferred_toggle;
-    slip_previous <= slip_toggle;
+    deferred_returned <= deferred_toggle;
+    slip_returned <= slip_toggle;
   end
 
-  assign deferred_event = settled && deferred_toggle != deferred_previous;
-  assign slip_event = settled && slip_toggle != slip_previous;
+  assign deferred_event = settled && deferred_toggle != deferred_returned;
+  assign slip_event = settled && slip_toggle != slip_returned;
 
   // sticky flags, cleared by writing 1 unless the cause is still present
   logic [14:0] status;
