@@ -293,3 +293,13 @@ column.
      - 0
      - 19,089 cells
      - ``fourth-order-loop.rst``
+   * - status handshake, layout run of the frozen RTL (commit e9292f5)
+     - global route and repair; detailed route still running when recorded
+     - 99,416 synthesized
+     - +20.8 placed, +3.5 tree, -68.4 global route, -1.1 repaired
+     - 0.003 (repaired)
+     - +18.4 SS, +10.0 FF (repaired)
+     - 0
+     - not run
+     - not measured
+     - ``status-events.rst``

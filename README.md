@@ -29,40 +29,38 @@ passed and none open. A fresh `make signoff` of bb0bdbf itself ends with
 `runs/signoff.csv`; a fresh `make signoff` of 5238922 compares against the
 release's own record. The figures in the table below are release 1.1's.
 
-Main carries the fourth-order loop in development, from commit 476573a on.
-It is not signed off; one trial of it has been routed in detail (record
-"Fourth-order loop", trial 7).
+Main carries the fourth-order loop and the status handshake, and is not
+signed off. Its RTL is frozen at commit e9292f5 and synthesizes to 99,416
+cells. The layout run of that RTL (record "Status events into hclk") had not
+reached sign-off when these figures were written; the stages it had passed
+are given there.
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
   ``G_j``, in-band -35.3 to -37.6 dB, below release 1.1 on every band, notch
   -18.1 to -24.8 dB, bound at most 3.496 steps, no overload). The RTL
-  (commit c06843a) matches the model bit for bit in the bench's `bands` run
-  and the modulator unit test; bench, coverage (99.6% of lines, 99.1% of
-  branches) and mutants (28 of 30, 18 of 20) pass on it; nine planted RTL
-  faults in the far taps, the staging and the band switch are each caught
-  (`make planted-faults`). It synthesizes to 99,182 cells.
-* Closed: the placed trial's gates (record "Fourth-order loop", trial 7,
-  commit 746134d). At 1.125 GHz at the slow corner the placement stage
-  leaves +27.7 ps (gate 25 ps), the tree +14.1 ps, and the global-route
-  repair +0.3 ps with no overflow (gate 0 ps), hold +17.4 ps SS and +9.9 ps
-  FF. Trial 3 had placed at +7.5 ps and repaired to -1.5 ps. The causes
-  found: the recursion's launch flops were LVT (the repair sizes flops but
-  does not change their flavour), and its registers parted near the clock
-  tree's root, so that skew and derates took 38 ps of the worst path. The
-  placement stage now gives the quantizers' 1,258 input registers SLVT and
-  the clock tree stage builds the recursion's 868 ungated registers a
-  branch of their own. The margin at global route is 0.3 ps, and measured
-  on this trial the loss from placement to the unrepaired global route is
-  57.1 ps, more than the 25 ps margin that the stages carry. Routed in
-  detail and extracted, the trial meets setup by +9.4 ps at SS and hold by
-  +8.9 ps SS and +5.0 ps FF, with 0 router markers; no ECO or sign-off
-  check ran on it.
-* Open: ECO, sign-off and views of the new netlist, and release 1.2 (the
-  next job).
-  The L at 53% from the new netlist has a bounding box of 38,883 um2 against
-  the specification's goal of 32,249 um2, which predates the loop and is
-  listed in `signoff/pending`.
+  matches the model bit for bit in the bench's `bands` run and the
+  modulator unit test; nine planted RTL faults in the far taps, the staging
+  and the band switch are each caught (`make planted-faults`, run on commit
+  c06843a).
+* Closed: `STATUS.strobe_slip` and `STATUS.deferred` are no longer lost when
+  two events come within one `hclk` period. Each event toggle now flips
+  again only once the level that `hclk` has taken has come back to the core
+  (plan, Alignment, Core side). The strobe and window runs send 15 pairs of
+  each variant across the whole `hclk` period; before the change 4 to 10 of
+  15 pairs lost the flag, after it none. On commit db61c21 the bench,
+  coverage and mutants pass (`signoff run --only`), and two survivors of the
+  mutants' draw got better tests after it (record "Status events into
+  hclk").
+* Open: the layout, ECO, sign-off and views of the frozen RTL, and release
+  1.2. The placed trial of the loop (record "Fourth-order loop", trial 7)
+  left +27.7 ps after placement and +0.3 ps after the global-route repair;
+  the run of the frozen RTL left +20.8 ps after placement (gate 25 ps),
+  +3.5 ps after the tree, and -1.1 ps after the global-route repair, with no
+  overflow.
+  The L at 53% from the frozen netlist has a bounding box of 38,883 um2
+  against the specification's goal of 32,249 um2, which predates the loop
+  and is listed in `signoff/pending`.
 
 Findings on release 1.1 fixed on main: the timing model at `hresp` (the
 output tables are now timed on the layout; on release 1.1's database the
@@ -125,7 +123,11 @@ tests and the planted RTL faults pass, and on its synthesized netlist and
 its third placed trial `rtl` (10,933 of 11,109 registers' next states
 proved, the rest as the check notes), `equiv` (6 of 6) and `gatesim` (22 of
 22) pass. A later change to `rtl/` needs a reason from a report, a review or
-a failing test, named in its commit message and its run record.
+a failing test, named in its commit message and its run record. Main's
+RTL is frozen again at commit e9292f5, for such a reason: two status events
+within one `hclk` period could leave their sticky flag at 0 (record "Status
+events into hclk"). The bench, coverage and mutants were run on it; `rtl`,
+`equiv` and `gatesim` have not yet been run on its netlists.
 
 The floorplan stage sizes the L at 53% utilization from the synthesized
 netlist. With the RTL of commit 97f0ba5 (73,678 synthesized cells by the
@@ -162,6 +164,11 @@ check holds the netlist to 1.5 times that planned size.
 - The timing model's clock-to-output tables are timed on the layout.
 - `make signoff` runs every part to its end; `make planted-faults` plants
   nine RTL faults in a copy and requires each to fail a bench run.
+- The deferred and strobe slip toggles cross into `hclk` by a two-phase
+  handshake: a toggle flips again only once the level that `hclk` has taken
+  has come back, so events closer than that are merged and never lost.
+- The band_switch case holds mixer sums on rounding half steps in every slot
+  and part, and the window run releases a lane from reset on its marker.
 
 ## What changed in release 1.1 since release 1.0
 
