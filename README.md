@@ -48,10 +48,10 @@ are given there.
   again only once the level that `hclk` has taken has come back to the core
   (plan, Alignment, Core side). The strobe and window runs send 15 pairs of
   each variant across the whole `hclk` period; before the change 4 to 10 of
-  15 pairs lost the flag, after it none. On commit db61c21 the bench,
-  coverage and mutants pass (`signoff run --only`), and two survivors of the
-  mutants' draw got better tests after it (record "Status events into
-  hclk").
+  15 pairs lost the flag, after it none. On commit f3ba6a0 the bench,
+  coverage (99.6% of lines, 99.1% of branches) and mutants (29 of 30 and 19
+  of 20, the two survivors equivalent) pass in `make test`; two survivors of
+  the earlier draw got better tests (record "Status events into hclk").
 * Open: the layout, ECO, sign-off and views of the frozen RTL, and release
   1.2. The placed trial of the loop (record "Fourth-order loop", trial 7)
   left +27.7 ps after placement and +0.3 ps after the global-route repair;
