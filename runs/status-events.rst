@@ -150,6 +150,9 @@ the worst at ``held_digits_q[3]`` of slot 1. The cause of the larger loss
 against trial 7 was not looked for in this run. Global-route wire: M2 33%,
 M3 38%, M4 18%, M5 2%, M6 5%, M7 1% of 703,244 um.
 
-The detailed route was still running when this record was written, so the
-run has no routed, extracted or signed-off figure, and no ECO, views or
-sign-off check ran on it.
+The antenna check before detailed routing found 0 net and 0 pin
+violations. The detailed router's first pass ended with 25,466 violations
+after about 45 minutes at eight threads, and its optimization passes were
+still running when this record was written, so the run has no routed,
+extracted or signed-off figure, and no ECO, views or sign-off check ran on
+it.
