@@ -108,15 +108,27 @@ and 103.
 Layout run
 ----------
 
+The run has two parts in one checkout and one ``build/`` folder. The first,
 ``make place backend`` from a clone of commit e9292f5 with an empty
-``build/`` (later commits change only the bench, the cases, the documents and
-the reset check's bad input, none of them a layout input). The new netlist
-has 99,416 cells against 99,182 at commit 816566f, synthesized again on this
-machine: the handshake adds 28 cells to the alignment unit and 2 to the AHB
-slave, and ABC's mapping of the flat netlist moves the modulator by +231 and
-the mixer by -27 cells with their RTL unchanged. The outline is the same L.
+``build/``, ran synthesis, the floorplan, placement and the clock tree, and
+its route stage was stopped in detailed route. The
+second moved the checkout to commit 2e258ad, whose design, constraint and
+flow files equal e9292f5's (the commits between change the bench, the cases,
+the documents and the reset check's bad input), and started ``make signoff
+SIGNOFF_ARGS=--record`` in it. The content stamps left synthesis to the
+clock tree as the first part wrote them, so the second part began at the
+route stage, from the tree database. Its global route and repair gave the
+first part's figures again to the tenth of a ps.
 
-WNS is setup at SS on ``core_clk``; hold is the worst at SS and at FF.
+The new netlist has 99,416 cells against 99,182 at commit 816566f,
+synthesized again on this machine: the handshake adds 28 cells to the
+alignment unit and 2 to the AHB slave, and ABC's mapping of the flat netlist
+moves the modulator by +231 and the mixer by -27 cells with their RTL
+unchanged. The outline is the same L.
+
+WNS is setup at SS on ``core_clk``; hold is the worst at SS and at FF. Up to
+the global route the parasitics are the placer's or the global router's
+estimates; from the detailed route on they are extracted.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +151,117 @@ WNS is setup at SS on ``core_clk``; hold is the worst at SS and at FF.
    * - global route, after repair
      - -1.1, hold +18.4 SS / +10.0 FF, TNS 0.003 ns
      - +0.3, hold +17.4 SS / +9.9 FF
+   * - detailed route, extracted (0 router markers)
+     - -9.2 (5 endpoints, TNS 0.018 ns), hold +21.3 SS / +6.7 FF, 28 slew misses
+     - +9.4, hold +8.9 SS / +5.0 FF
+   * - ECO round 1, the resizer's figure before the round's route
+     - +6.4
+     - no ECO run
+   * - ECO round 1, routed and extracted
+     - not reached (see ECO)
+     - no ECO run
 
-Placement stopped 4.2 ps short of its 25 ps gate after its three passes,
-and the loss from placement to the unrepaired global route was 89.2 ps
-against trial 7's 57.1 ps. The 20 worst loop paths after placement start at
-+28.0 ps, at ``digits_open_i[0]`` and held digit bits of slot 2 and slot 0,
-22 to 26 levels with 703 to 754 ps of cells; the stage's worst path lies
-outside the loop. The global-route repair ended with 8 endpoints below 0,
-the worst at ``held_digits_q[3]`` of slot 1. The cause of the larger loss
-against trial 7 was not looked for in this run. Global-route wire: M2 33%,
-M3 38%, M4 18%, M5 2%, M6 5%, M7 1% of 703,244 um.
+Placement stopped 4.2 ps short of its 25 ps gate after its three passes. Its
+worst path (+20.8 ps) starts at ``u_modulator/sample_q[4]``, which the loop
+path report leaves out, since it lists paths that start in a slot. From the
+sample flop's clock to the first gate in slot 0 take 113 ps, through a
+BUFx12f, an INVx4 and a BUFx6f, before 22 levels into slot 2's
+``held_digits_q[7]``. The 20 worst paths that start in a slot lie from
++28.0 ps.
 
-The antenna check before detailed routing found 0 net and 0 pin
-violations. The detailed router's first pass ended with 25,466 violations
-after about 45 minutes at eight threads, and its optimization passes were
-still running when this record was written, so the run has no routed,
-extracted or signed-off figure, and no ECO, views or sign-off check ran on
-it.
+The global-route repair ended with 8 endpoints below 0, the worst at
+``held_digits_q[3]`` of slot 1. The antenna check before detailed routing
+found 0 net and 0 pin violations. The detailed router took 2 h 3 min at
+eight threads. It left 17,481 violations after its first pass, then 3,216,
+2,231, 103, 12 and 0 after its optimization passes (the first part's record
+had given 25,466 for the first pass, which is the count early in the first
+optimization pass). Routed wire: M2 147.7 mm (28%), M3 210.6 mm (39%), M4
+123.6 mm (23%), M5 14.9 mm (3%), M6 30.2 mm (6%) and M7 8.6 mm (2%), 535.8
+mm in all. Release 1.1 had 33% of its wire on M6 and M7. The extracted
+routed database's worst path ends at the far stage register
+``u_modulator/far_q[82]``, and the 28 slew misses (at most 33.6 ps over
+the 320 ps limit) are at inputs of the sample assembler.
+
+.. image:: img/status-events-routed.png
+
+The picture is this run's routed database (``5_2_route.odb``, before the
+ECO), drawn by ``scripts/layout_cells.tcl`` and ``scripts/layout_picture.py``,
+cells coloured by unit.
+
+Loss from placement to the global route
+---------------------------------------
+
+``scripts/route_loss.tcl`` sets up a session as the route stage does and
+reads the tree database of this run (``LOSS_DB`` a copy of
+``build/backend/4_cts.odb``, four threads). With the tree stage's clock
+wires, its placement estimate gives the tree stage's +3.5 ps. Its unrepaired
+global route gives the route stage's -68.4 ps. All ten worst paths at the
+global route start at ``u_modulator/far_sign_i[1]``, a far digit copy, and
+end at far stage four's product registers (``p4_i``, ``p4_q``), from -68.4
+to -36.2 ps. None is in the loop. The worst path, placement estimate
+against global route:
+
+.. code-block:: text
+
+   point of the path (ps)                              placement  global route
+   launch clock at far_sign_i[1]                           345.1     343.8
+   far_sign_i[1] (SDFHx1), QN on 57 um of M6 and M7         96.8      96.2
+   INVx2, on 72 um of M5 to M7                              59.3      52.1
+   u_far_lag4/place4256, BUFx3, 20 loads on 117 um          79.4      80.1
+   u_far_lag4/place4255, BUFx10, 76 loads                   82.5      69.7
+   XOR2x2 at the end of that net, its wire included        151.5     265.0
+   ten cells to p4_i[110]                                  330.6     338.2
+   required time                                          1177.7    1176.6
+   slack                                                   +32.5     -68.4
+
+The BUFx10's net reaches 76 product gates over 207 um of M2 to M5. At the
+far gate the global route reads 113.5 ps more than the estimate, more than
+the whole path's loss of 100.9 ps, of which the two cells before it win 20
+ps back. The placement stage moves each far digit copy onto the cell that
+drives it, so the copy's output carries the distance to the far products,
+and the placement repair drives them through this one buffer chain. In this
+run the loss from placement to the unrepaired global route (89.2 ps) is set
+by these far nets, not by the loop. Trial 7's worst paths before its
+global-route repair were not recorded, so whether its far nets were shorter
+is not known. The global-route repair mends these paths (the repaired worst
+lies in the loop), and after the detailed route the worst path again ends
+at a far stage register.
+
+The loop's own worst path at the unrepaired global route reads -14.0 ps
+(slot 0's ``held_digits_i[1]`` to slot 1's ``held_digits_q[3]``, 25 levels,
+16.3 ps of wire), and its twenty worst lie from -14.0 to -0.5 ps.
+
+Checks on the new netlists
+--------------------------
+
+``signoff run --only rtl,equiv,gatesim`` with a copy of the sign-off
+configuration whose ``files.synth`` names this run's synthesized netlist and
+whose ``files.odb`` names a copy of its global-route database
+(``5_1_grt.odb``): ``equiv`` 6 of 6 (91 s), ``rtl`` 7 of 7 (812 s; the check
+notes that 175 of 34,002 compare points rest on 20,000 random cycles) and
+``gatesim`` 22 of 22 (951 s) pass.
+
+ECO
+---
+
+Round 1 started from the extracted routed database with 0 router markers.
+For the 28 slew misses ``repair_design`` put 4 buffers on 4 nets, and its
+setup passes sized 10 cells, after which the resizer read +6.4 ps (its own
+figure, with the touched nets unrouted). With 7 flavour swaps that is 186
+new, moved or changed cells and 415 nets to route again. The round's
+detailed route worked over the whole die: pin access took 9 minutes, its
+first pass 26 minutes (831 violations after it) and its second about as long
+(308 after it). Sixty-six minutes after the unrouted database was written it
+stopped on DRT-1231 at
+``u_config/u_store/g_field[15].staging[60]$_DFF_P_/SI``, a pin on a net that
+the round had not touched. The stage took that net's wires off and
+routed again, as it is written to do. This time the router's first pass
+routed every net again from its guides and left 17,801 violations, as the
+route stage's first pass had. That route was still running at 08:05, when
+this record was written, and was stopped before it ended, so the run has no
+ECO result, no final database, no views and no sign-off.
+
+Two findings for the next run follow. An ECO round at this size costs over
+an hour even without a retry, since the router walks the whole die again,
+and the stage has three rounds. The retry after DRT-1231 costs as much as
+the route stage itself.
