@@ -293,13 +293,13 @@ column.
      - 0
      - 19,089 cells
      - ``fourth-order-loop.rst``
-   * - status handshake, layout run of the frozen RTL (commit e9292f5)
-     - global route and repair; detailed route still running when recorded
+   * - status handshake, layout run of the frozen RTL (commit e9292f5; from the route stage on in a checkout of 2e258ad, same design and flow files)
+     - detailed route, extraction; ECO round 1 not finished
      - 99,416 synthesized
-     - +20.8 placed, +3.5 tree, -68.4 global route, -1.1 repaired
-     - 0.003 (repaired)
-     - +18.4 SS, +10.0 FF (repaired)
+     - +20.8 placed, +3.5 tree, -68.4 global route, -1.1 repaired, -9.2 routed and extracted
+     - 0.018 (routed, extracted)
+     - +21.3 SS, +6.7 FF (routed, extracted)
      - 0
-     - not run
-     - not measured
+     - 0
+     - 19,146 cells (route stage)
      - ``status-events.rst``

@@ -52,12 +52,16 @@ are given there.
   coverage (99.6% of lines, 99.1% of branches) and mutants (29 of 30 and 19
   of 20, the two survivors equivalent) pass in `make test`; two survivors of
   the earlier draw got better tests (record "Status events into hclk").
-* Open: the layout, ECO, sign-off and views of the frozen RTL, and release
-  1.2. The placed trial of the loop (record "Fourth-order loop", trial 7)
-  left +27.7 ps after placement and +0.3 ps after the global-route repair;
-  the run of the frozen RTL left +20.8 ps after placement (gate 25 ps),
-  +3.5 ps after the tree, and -1.1 ps after the global-route repair, with no
-  overflow.
+* Open: the ECO, sign-off and views of the frozen RTL, and release 1.2.
+  The layout run of the frozen RTL left +20.8 ps after placement (gate
+  25 ps), +3.5 ps after the tree and -1.1 ps after the global-route repair
+  with no overflow, and routed with 0 router markers. Extracted, the routed
+  database reads -9.2 ps setup at SS (five endpoints, the worst at a far
+  stage register), hold +21.3 ps at SS and +6.7 ps at FF, and 28 slew misses at
+  the sample assembler. Its first ECO round did not finish: after DRT-1231
+  on an untouched pin its retry routed the whole die again. The loss from
+  placement to the global route in that run comes from one far stage net of
+  76 loads, not from the loop (record "Status events into hclk").
   The L at 53% from the frozen netlist has a bounding box of 38,883 um2
   against the specification's goal of 32,249 um2, which predates the loop
   and is listed in `signoff/pending`.
@@ -126,8 +130,10 @@ proved, the rest as the check notes), `equiv` (6 of 6) and `gatesim` (22 of
 a failing test, named in its commit message and its run record. Main's
 RTL is frozen again at commit e9292f5, for such a reason: two status events
 within one `hclk` period could leave their sticky flag at 0 (record "Status
-events into hclk"). The bench, coverage and mutants were run on it; `rtl`,
-`equiv` and `gatesim` have not yet been run on its netlists.
+events into hclk"). The bench, coverage and mutants were run on it, and on
+its synthesized netlist and the layout run's global-route database `rtl` (7
+of 7; the check notes that 175 of 34,002 compare points rest on 20,000
+random cycles), `equiv` (6 of 6) and `gatesim` (22 of 22) pass.
 
 The floorplan stage sizes the L at 53% utilization from the synthesized
 netlist. With the RTL of commit 97f0ba5 (73,678 synthesized cells by the
