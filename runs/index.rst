@@ -6,7 +6,7 @@ corner on ``core_clk`` (SS, 0.63 V, 5% derate, 27 ps uncertainty) with
 placement parasitics; hold is the worst hold slack where the run reports it.
 Overflow and DRC count are those of global routing and of the detailed
 router's markers. ``runs/signoff.csv`` holds the main figures of the last
-whole sign-off run, written by ``signoff run --record`` (release run 1.1). Area is the cell area with macros. Each record is named in the last
+whole sign-off run, written by ``signoff run --record`` (the status handshake's layout run, SIGNOFF OPEN; release run 1.1's are in its release commit 5238922). Area is the cell area with macros. Each record is named in the last
 column.
 
 .. list-table::
@@ -293,13 +293,13 @@ column.
      - 0
      - 19,089 cells
      - ``fourth-order-loop.rst``
-   * - status handshake, layout run of the frozen RTL (commit e9292f5; the route stage in a checkout of 2e258ad, the ECO and later stages in one of dd63aa7, same design files)
-     - ECO, finish and views; sign-off not ended in the record
+   * - status handshake, layout run of the frozen RTL (commit e9292f5; the route stage in a checkout of 2e258ad, the ECO, finish and views in one of dd63aa7, sign-off in one of f3ff706, same design files)
+     - sign-off: SIGNOFF OPEN (goals: die area, pending); the project's clock tree check failed (core_clk insertion 357.7 ps at SS, cap 350)
      - 99,416 synthesized
      - +20.8 placed, +3.5 tree, -68.4 global route, -1.1 repaired, -9.2 routed and extracted, +7.6 final
      - 0.0 (final)
      - +19.4 SS, +6.6 FF (final)
      - 0
-     - 0 router markers; sign-off DRC not ended in the record
+     - 0 router markers; sign-off drc and routing pass
      - 19,147 cells (final)
      - ``status-events.rst``

@@ -346,18 +346,103 @@ picture`` draws it (115,441 cells without fill, 14 macros).
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` had reached its sign-off part
-(``signoff run``) at 20:15 when this record was written, and had not ended.
-Beside it, ``signoff run signoff/samarkand_dsm.toml -j 7 --out`` a folder of
-its own was started by hand at 19:50 in the same checkout, on seven other
-cores, once the final database and GDS existed. By 20:40 it had passed
-``lock``, ``design`` (14 of 14), ``size``, ``structure``, ``crossings``
-(7 of 7), ``lvs`` (7 of 7), ``equiv`` (6 of 6), ``coverage``, ``bench``
-(19 of 19), ``placement`` and ``grid`` (7 of 7); ``antenna``, ``rebuilt``
-and ``frozen`` were N/A with the reasons it printed. ``drc``, ``timing``,
-``routing``, ``power``, ``gatesim``, ``rtl``, ``mutants``, ``netlist``,
-``parasitics``, ``liberty``, ``macros``, ``activity`` and ``simulator`` had
-not ended, so the run has no verdict, and the pending die-area row
-(38,883 um2 against 32,249 um2) leaves SIGNOFF OPEN at best. The later parts
-of ``make signoff`` (``backend-checks``, ``test-scripts``, ``dft-checks``)
-had not started.
+``make signoff SIGNOFF_ARGS="--record -j 14"`` ran again in the same
+checkout and build folder, moved to commit f3ff706 (same design, constraint
+and flow files as dd63aa7). The content stamps kept every stage from
+synthesis to the views, so the run began at its sign-off parts. A first start
+at c435ebc failed ``power-sources``: the sign-off configuration still held
+the feed points of the release 1.1 outline (15 bumps a rail), where the
+grid of this outline has 21. Commit f3ff706 writes them again from
+``scripts/bump_sources.tcl``, and the run was started again on it.
+
+``signoff run`` ended ``SIGNOFF OPEN``: 27 checks passed, ``goals`` is open
+on the die-area row of ``signoff/pending`` (38,883 um2 against 32,249 um2),
+and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` are N/A with the reasons it printed (``record``: the figures were
+written, not compared). Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup, func, SS
+     - +7.6 ps, ``u_modulator/held_digits_q[37]`` to ``u_modulator/far_i[39]``
+   * - hold, SS / TT / FF
+     - +19.4 / +12.0 / +6.6 ps (FF: ``u_modulator/far_i[113]`` to the SI pin
+       of ``u_modulator/levels_q[58]``)
+   * - shift mode
+     - setup +141.9 ps at SS, hold as in func
+   * - DAC outputs, func, SS
+     - output setup +52.7 ps
+   * - static IR drop at SS
+     - VDD 2.05%, VSS 2.24% (limit 3%), both at the lane 1 elastic buffer,
+       from the 63 feed points a rail
+   * - power
+     - 86.1 mW at SS on the workload run
+   * - coverage
+     - 99.58% of lines, 99.12% of branches
+   * - mutants
+     - 29 of 30 and 19 of 20 (survivors 9 and 103, found equivalent earlier)
+   * - gatesim, equiv, rtl, lvs, drc, routing
+     - 22 of 22, 6 of 6, 7 of 7, 7 of 7, 3 of 3, 6 of 6 (0 opens, 0 shorts)
+   * - cells
+     - 99,402 synthesized as ``size`` counts them; 94,258 without buffers
+       and ties
+
+The parts after it:
+
+* ``backend-checks`` failed on ``clock-tree`` alone (next section). The
+  Gray pointer buses took at most 206.1 ps with a spread of 117.3 ps
+  (limits 700 and 150 ps); 21.7% of 110,571 cells are SLVT (limit 32%);
+  the cells fill 56.8% of the L; the views check passed (abstract, models
+  at three corners and netlists name the same 365 bits, every model within
+  its bound of flat timing, every planted fault reported).
+* ``test-scripts`` failed on the same check: ``clock_tree_report`` should
+  pass on the final database and did not. Every other script passed on the
+  database and failed on its bad input.
+* ``dft-checks`` passed: no control output unknown after reset on the RTL
+  and the netlist, and the check failed on its bad input (status flags
+  without a reset); all 16 scan chains shift through the final netlist (2,157
+  shift cycles at 10 ns), and the check failed on the chain cut at its
+  middle (chain 7 alone).
+
+``make signoff`` therefore ended ``failed: backend-checks test-scripts``.
+
+Clock tree
+~~~~~~~~~~
+
+The project's clock tree check (``scripts/clock_tree_report.tcl``, on the
+extracted final database) fails on ``core_clk`` at SS: the sinks' insertion
+delays run from 280.4 to 357.7 ps (mean 320.2, skew 77.3 ps). The plan holds
+the core tree to 300 ps, and the specification caps it at 350 ps, so the
+layout misses a target of the specification by 7.7 ps. At FF it passes
+(183.3 to 239.8 ps); the lane clocks pass (at most 87.2 ps, skew at most
+11.8 ps). Sign-off's ``clocks`` check, which judges the port registers'
+skew, passed. The figures are latest arrivals with the specification's 5%
+late derate, as the check reads them.
+
+Cause, read on the final database and its SPEF at SS (one openroad session
+that traces each sink's clock path, and one that groups the sinks by the
+clock gate above them):
+
+* Every core_clk sink lies behind three BUFx24 delay buffers in series
+  between the root buffer at the notch and the first branch
+  (``delaybuf_14_core_clk`` to ``delaybuf_16_core_clk``, 73.4 ps). The tree
+  builder had put them ahead of the register tree and the field gate to
+  balance them against the clock gates' own small trees. The clock tree
+  stage then hangs every gate on the register tree and removes the gates'
+  trees, so the three buffers balance nothing and delay every sink alike.
+  The same database with the three buffers removed, their wire read from the
+  placement estimate and every other net from the SPEF, gives 197.6 to
+  279.2 ps, but 81.6 ps of skew.
+* The skew's early end is the modulator's field gate: its 2,588 registers
+  come at 280.4 to 301.2 ps (mean 291.8), 36 ps before the 5,816 ungated
+  registers' mean of 327.8 ps. Its late end is the staging gates: the
+  latest, ``u_config/u_store/g_stage[5]``, has its 64 registers at 353.7 to
+  357.7 ps. The gates were hung by an estimate of their branch and wire that
+  the finished tree does not meet.
+* On the clock tree stage's own database, on the placement estimate, the
+  same check reads 298.5 to 404.8 ps with 106.3 ps of skew: the miss was
+  there from the tree stage on, and no stage before the final checks judged
+  the tree.

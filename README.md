@@ -27,16 +27,23 @@ empty `build/`, in one uninterrupted run, ended SIGNOFF PASS with 28 checks
 passed and none open. A fresh `make signoff` of bb0bdbf itself ends with
 `record` failed, since that commit still carries release 1.0's
 `runs/signoff.csv`; a fresh `make signoff` of 5238922 compares against the
-release's own record. The figures in the table below are release 1.1's.
+release's own record. The table below gives release 1.1's figures and, in its
+last column, those of main's layout run.
 
 Main carries the fourth-order loop and the status handshake, and is not
 signed off. Its RTL is frozen at commit e9292f5 and synthesizes to 99,416
 cells. Its layout run (record "Status events into hclk") reached the final
 database and views: setup +7.6 ps at SS, hold +19.4 ps at SS and +6.6 ps at
-FF, 0 router markers, no slew or load miss. That run was resumed by content
-stamps across three commits with the same design files, so it is not a
-release run, and release 1.2 is not cut. Its sign-off had not ended when
-these figures were written; the record gives the checks that had ended.
+FF, 0 router markers, no slew or load miss. Its sign-off (`make signoff
+SIGNOFF_ARGS=--record`, resumed by content stamps at commit f3ff706) ended
+SIGNOFF OPEN: 27 checks passed and `goals` is open on the die-area row of
+`signoff/pending`; `runs/signoff.csv` holds its figures. The project's own
+clock tree check failed on that layout: the core clock reaches its sinks in
+280.4 to 357.7 ps at SS, over the plan's 300 ps budget and the
+specification's 350 ps cap, so `make signoff` ended with `backend-checks`
+and `test-scripts` failed. The layout is therefore not acceptable, and no
+release is cut from it. The run was resumed across commits with the same
+design files, so it would not be a release run either.
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
@@ -55,8 +62,8 @@ these figures were written; the record gives the checks that had ended.
   coverage (99.6% of lines, 99.1% of branches) and mutants (29 of 30 and 19
   of 20, the two survivors equivalent) pass in `make test`; two survivors of
   the earlier draw got better tests (record "Status events into hclk").
-* Open: the sign-off of the frozen RTL's layout and release 1.2. The layout
-  run left +20.8 ps after placement (gate 25 ps), +3.5 ps after the tree
+* Open: a layout of the frozen RTL that meets every target, and release
+  1.2. The layout run missed the core clock's insertion cap (above). It left +20.8 ps after placement (gate 25 ps), +3.5 ps after the tree
   and -1.1 ps after the global-route repair with no overflow, and routed with
   0 router markers; extracted, the routed database read -9.2 ps at SS and
   28 slew misses on one net of the sample assembler. The ECO stage (commit
@@ -89,29 +96,31 @@ figures with the release's own record.
 
 Targets against measured results. Figures come from the runs named (records
 in `runs/`, with their commits); a figure that rests on the typical-only
-macro views is an estimate.
+macro views is an estimate. The last column is main's layout run and its
+sign-off (record "Status events into hclk", sections Sign-off and Clock
+tree).
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup +20.1 ps at SS in func (modulator loop), hold +20.1 ps SS, +3.0 ps FF; shift mode setup +185.7 ps | `release-1.1`, commit bb0bdbf |
-| lane and fabric clocks | 0 ps or better | met in both modes at every corner | same |
-| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts, on the RTL and on the final netlist | sign-off bench and gatesim, `make restart-report`, `release-1.1` |
-| throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload`, `release-1.1` |
-| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` |
-| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 203.8 ps and 135.1 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `release-1.1` |
-| static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 2.22%, VSS 2.46% | sign-off `ir`, `release-1.1` |
-| SLVT share | at most 32% of cells | 26.6% of 78,874 cells | `scripts/slvt_share.tcl`, `release-1.1` |
-| utilization | 53% of the L to start | 53.1% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `release-1.1` |
-| die area | within the goal of 32,249 um2 | 30,599 um2 bounding box (200.232 x 152.820 um less a 66.744 x 51.030 um notch) | sign-off `die_area_um2`, `release-1.1` |
-| size | about 50,000 instances (estimate); planned size the measured count of each unit | 73,664 synthesized cells at 23 taps, the smallest accepted count; within 1.5 times the planned size | sign-off `size`, `release-1.1` |
-| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | release 1.1: two in-band zeros and the notch, -27.9 to -35.5 dB in band. Main: three in-band zeros and the notch on every band, -35.3 to -37.6 dB in band, notch -18.1 to -24.8 dB, six bands a store | `model/modulator.py`, commit 476573a; record `fourth-order-loop` |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage`, `release-1.1` |
-| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants`, `release-1.1` |
-| netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` |
-| scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` |
-| no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` |
-| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` |
-| hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` |
+| target | specification | release 1.1, measured | run | main, layout run of commit e9292f5 (not signed off) |
+| --- | --- | --- | --- | --- |
+| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup +20.1 ps at SS in func (modulator loop), hold +20.1 ps SS, +3.0 ps FF; shift mode setup +185.7 ps | `release-1.1`, commit bb0bdbf | setup +7.6 ps at SS in func (modulator loop), hold +19.4 ps SS, +12.0 ps TT, +6.6 ps FF; shift mode setup +141.9 ps |
+| lane and fabric clocks | 0 ps or better | met in both modes at every corner | same | met in both modes at every corner |
+| latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts, on the RTL and on the final netlist | sign-off bench and gatesim, `make restart-report`, `release-1.1` | 29 cycles, spread 0; gatesim 22 of 22 on both netlists |
+| throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload`, `release-1.1` | 1.0000 in, 4.0000 out |
+| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` | **missed**: core 280.4 to 357.7 ps at SS (extracted), skew 77.3 ps; 183.3 to 239.8 ps at FF, skew 56.5 ps; lanes at most 87.2 ps, skew at most 11.8 ps |
+| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 203.8 ps and 135.1 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `release-1.1` | at most 206.1 ps and 117.3 ps |
+| static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 2.22%, VSS 2.46% | sign-off `ir`, `release-1.1` | VDD 2.05%, VSS 2.24% (21 bumps a rail) |
+| SLVT share | at most 32% of cells | 26.6% of 78,874 cells | `scripts/slvt_share.tcl`, `release-1.1` | 21.7% of 110,571 cells |
+| utilization | 53% of the L to start | 53.1% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `release-1.1` | 56.8% of the L routed, with the tree, repair and hold buffers |
+| die area | within the goal of 32,249 um2 | 30,599 um2 bounding box (200.232 x 152.820 um less a 66.744 x 51.030 um notch) | sign-off `die_area_um2`, `release-1.1` | **over the goal** (pending row): 38,883 um2 bounding box (225.720 x 172.260 um less a 75.222 x 57.510 um notch) |
+| size | about 50,000 instances (estimate); planned size the measured count of each unit | 73,664 synthesized cells at 23 taps, the smallest accepted count; within 1.5 times the planned size | sign-off `size`, `release-1.1` | 99,402 synthesized cells as `size` counts them, 94,258 without buffers and ties; planned 100,000 |
+| modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | release 1.1: two in-band zeros and the notch, -27.9 to -35.5 dB in band. Main: three in-band zeros and the notch on every band, -35.3 to -37.6 dB in band, notch -18.1 to -24.8 dB, six bands a store | `model/modulator.py`, commit 476573a; record `fourth-order-loop` | the "Main" figures of the release column; the RTL matches the model bit for bit in the `bands` run |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage`, `release-1.1` | 99.58% of lines, 99.12% of branches |
+| mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants`, `release-1.1` | 29 of 30, 19 of 20 |
+| netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 (175 of 34,002 compare points rest on 20,000 random cycles) |
+| scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` | 16 chains, 2,157 shift cycles at 10 ns |
+| no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` | passes on the RTL and the final netlist |
+| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers |
+| hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` | every view read back, check passes |
 
 ## RTL freeze
 
