@@ -360,6 +360,57 @@ while {$removed} {
 puts "cts: $moved_gates clock gates on the register tree, $removed_buffers unloaded tree buffers removed"
 estimate_parasitics -placement
 
+# buffers in series on the trunk
+# the builder balances the gates' own trees against the register tree with delay
+# buffers ahead of the shallower branches. Once the gates hang on the register
+# tree, those left in series between the core_clk root and the first branch delay
+# every sink alike: three of them took 73.4 ps at SS on the extracted final
+# database (run record "Status events into hclk", section Clock tree), which put
+# the insertion delay over its cap. A buffer that is the trunk's only load goes,
+# and its loads join the trunk, until the trunk branches. This moves no sink
+# against another, so no path inside core_clk changes.
+sta::worst_slack_cmd max
+set mean_before [mean_arrival $register_pins $slow_corner]
+set bypassed {}
+while 1 {
+  set loads {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[lindex $loads 0] getMTerm] ne [[$inst getMaster] findMTerm A]} break
+  set out_net [[$inst findITerm Y] getNet]
+  if {$out_net eq "NULL"} break
+  set moved {}
+  set dummies {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved] || [llength [$out_net getBTerms]]} break
+  lappend bypassed [$inst getName]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "cts: %d buffers in series on the trunk removed (%s), register mean %.1f -> %.1f ps at %s" \
+  [llength $bypassed] [join $bypassed ", "] $mean_before [mean_arrival $register_pins $slow_corner] $slow_corner]
+
 # the loop's branch
 # a BUFx24 root, eight branch buffers and leaf buffers of at most 12 registers,
 # each at the middle of what it drives, the registers split by halves along the
@@ -482,6 +533,76 @@ set loop_times [lmap pin $loop_pins {arrival $pin $slow_corner}]
 puts [format "cts: loop branch of %d registers on %d leaves, %.1f ps deep, root on %s (%.1f um) through %d more buffers; registers at %.1f to %.1f ps, mean %.1f, register mean %.1f" \
   [llength $loop_sinks] $leaves $loop_branch [$net getName] $distance $delays [tcl::mathfunc::min {*}$loop_times] \
   [tcl::mathfunc::max {*}$loop_times] [mean_arrival $loop_pins $slow_corner] [mean_arrival $register_pins $slow_corner]]
+
+# gated branches against the registers, measured on the finished tree
+# the gates were hung by an estimate of their branch and wire. Measured on the
+# extracted final database of the layout run in run record "Status events into
+# hclk" (section Clock tree), the staging gates' registers came up to 28 ps
+# after the ungated registers' mean, and with the field gate's registers 36 ps
+# before it, the skew was 77.3 ps. Each pass measures every gate's registers
+# against that mean, and a gate more than 8 ps late becomes an SLVT ICGx2. In a
+# trial that went on to ICGx3, x4 and x5, each step made the four gates farthest
+# from their tap later (9.4, 11.6, 14.3 ps), since the larger input loads their
+# long wire. An early gate stays: the field registers launch into the loop, and
+# a trial that delayed their gate by four buffers in series left 503 setup
+# misses before repair, against 316, and the repair stalled at -6.2 ps.
+proc gate_insts {} {
+  global block
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"
+        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+proc gate_mean {inst corner} {
+  set sink_pins {}
+  foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
+    lappend sink_pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+  set mean [mean_arrival $sink_pins $corner]
+  if {$mean eq ""} {
+    error "clock gate [$inst getName] has no propagated arrival"
+  }
+  return $mean
+}
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
+set upsized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set register_mean [mean_arrival $register_pins $slow_corner]
+  set changed 0
+  foreach inst [gate_insts] {
+    set gap [expr {[gate_mean $inst $slow_corner] - $register_mean}]
+    if {$gap <= 8.0} continue
+    set from [[$inst getMaster] getName]
+    set at [lsearch -exact $gate_sizes $from]
+    if {$at < 0 || $at + 1 >= [llength $gate_sizes]} continue
+    set next [expr {$at + 1}]
+    set to [lindex $gate_sizes $next]
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      error "no master $to"
+    }
+    $inst swapMaster $master
+    incr upsized
+    incr changed
+    puts [format "cts: pass %d, %-40s %5.1f ps late: %s -> %s" $pass [$inst getName] $gap $from $to]
+  }
+  if {!$changed} break
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_mean [mean_arrival $register_pins $slow_corner]
+foreach inst [gate_insts] {
+  puts [format "cts: %-40s %-20s registers %+6.1f ps against the ungated mean %.1f ps" [$inst getName] \
+    [[$inst getMaster] getName] [expr {[gate_mean $inst $slow_corner] - $register_mean}] $register_mean]
+}
+puts "cts: $upsized clock gate swaps"
 
 puts "before repair"
 report_worst_slack -max -digits 1
