@@ -570,7 +570,8 @@ the shift clock to each of the six clock pins in place of the divider, the
 PHY clocks and the fabric clock. ``scan_mode`` bypasses the five reset
 synchronizers, so the reset pins reach their domains directly and are timed
 as tester inputs. The ten synchronizer flip-flops have an asynchronous clear
-and are on no chain. Every clock gate is an ``ICGx1`` whose ``SE`` is
+and are on no chain. Every clock gate is an ``ICGx1``, or the SLVT
+``ICGx2`` that the clock tree stage puts in its place, and its ``SE`` is
 ``scan_en``, so every gated clock runs in shift.
 
 .. list-table::

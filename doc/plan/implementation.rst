@@ -524,6 +524,20 @@ moved). After the tree is built, each gate is moved to
 the register-tree net whose arrival, plus the gate's own branch and its wire,
 is closest to the register mean without passing it.
 
+The tree builder balances the gates' own trees against the register tree
+with delay buffers ahead of the shallower branches. Once the gates hang on
+the register tree, the buffers left in series between the root and the first
+branch delay every sink alike: three of them took 73.4 ps at SS and put the
+tree at 280.4 to 357.7 ps, over the 350 ps cap (run record "Status events
+into hclk", section Clock tree). Each buffer that is the trunk's only load is
+therefore removed, which moves no sink against another. After the loop's
+branch is hung, each gate's registers are measured against the mean of the
+ungated registers, and a gate whose registers come more than 8 ps late
+becomes an SLVT ``ICGx2``. Stronger gates made the gates farthest from their
+tap later, since their larger input loads the long wire. A gate that comes
+early stays: the band field registers launch into the loop, and delaying
+their gate to the mean left 503 setup misses before repair against 316.
+
 The modulator's one-cycle recursion has a branch of its own: its 868 ungated
 registers (those that start a path into the digit registers, and the far
 digit copies and code level registers that capture from it) come off the
