@@ -303,3 +303,13 @@ column.
      - 0 router markers; sign-off drc and routing pass
      - 19,147 cells (final)
      - ``status-events.rst``
+   * - clock tree stage trial 3 (commit 595e9e8's tree stage on the layout run's placed database)
+     - tree and global route with repair, stopped at detailed route
+     - 99,416 synthesized
+     - +3.4 tree, -67.5 global route, +4.1 repaired
+     - 0.0 (repaired)
+     - +21.0 SS, +10.0 FF (repaired)
+     - 0
+     - not run
+     - not measured
+     - ``status-events.rst``

@@ -446,3 +446,110 @@ clock gate above them):
   same check reads 298.5 to 404.8 ps with 106.3 ps of skew: the miss was
   there from the tree stage on, and no stage before the final checks judged
   the tree.
+
+Clock tree stage change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 595e9e8 changes the clock tree stage (``flow/cts.tcl``) in two steps,
+both after the stage has hung the clock gates on the register tree:
+
+* each buffer that is the trunk's only load is removed and its loads join
+  the trunk, until the trunk branches. This moves no sink against another;
+* after the loop's branch is hung, each gate's registers are measured
+  against the ungated registers' mean on the placement estimate, and a gate
+  more than 8 ps late becomes an SLVT ``ICGx2``. Early gates stay.
+
+Read first on the final database, with the three trunk buffers removed in a
+scratch session, their wire on the placement estimate and every other net
+from the SPEF: 197.6 to 279.2 ps at SS, skew 81.6 ps, with the field gate's
+registers at 197.6 to 218.3 ps and ``g_stage[5]``'s at 275.2 to 279.2 ps.
+The trunk step alone would therefore have missed the skew limit.
+
+Three tree-stage trials, each from a copy of this run's placed database
+(``3_place.odb``) in a build folder of its own, eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gate step
+     - result
+   * - 1
+     - early gates: a tree buffer in series per pass; late gates: one level
+       nearer the root per pass
+     - the late gates loaded the upper levels, the register mean moved and
+       the passes swung (``g_stage[10]`` early, then late); the session
+       stopped on a script error in its second pass. Not kept.
+   * - 2
+     - early gates only, up to four buffers in series
+     - the field gate took four buffers and met the mean within 1.8 ps, but
+       before repair 503 endpoints missed setup (worst -21.0 ps, TNS
+       -1,268 ps) against 316 (-32.2 ps, -161 ps) in the layout run, and the
+       setup repair stood at -6.2 ps on the loop's digit registers from its
+       310th to its 370th iteration: the field registers launch into the
+       loop, so their early clock is slack there. Stopped there.
+   * - 3 (committed)
+     - late gates to SLVT ``ICGx2`` (a version that went on to x3, x4 and x5
+       made the four gates farthest from their tap later at each step:
+       9.4, 11.6, 14.3 ps)
+     - 12 gates swapped; staging gates' registers -19.1 to +14.3 ps
+       against the ungated mean, the field gate's -52.9 ps (placement
+       estimate)
+
+Trial 3 against the layout run's tree stage, same placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout run
+     - trial 3
+   * - trunk buffers removed, register mean at SS (placement estimate)
+     - none, 350.3 ps
+     - 3, 349.9 -> 290.5 ps
+   * - loop branch registers at SS
+     - 336.9 to 357.8 ps
+     - 277.5 to 298.5 ps
+   * - worst setup slack before repair
+     - -32.2 ps (TNS -161.2 ps)
+     - -7.6 ps (TNS -20.6 ps)
+   * - after repair: setup SS, hold SS, hold FF
+     - +3.5, +25.9, +14.0 ps
+     - +3.4, +18.4, +14.0 ps
+   * - hold buffers
+     - 9,188
+     - 9,467
+   * - core_clk at SS, clock tree check on ``4_cts.odb`` (placement estimate)
+     - 298.5 to 404.8 ps, mean 342.0, skew 106.3 ps
+     - 227.8 to 318.7 ps, mean 277.6, skew 90.9 ps
+   * - core_clk at FF, same
+     - 196.6 to 282.8 ps, skew 86.2 ps
+     - 147.1 to 232.9 ps, skew 85.8 ps
+
+The placement estimate reads the tree later than the extraction does: on the
+layout run it read 404.8 ps where the extracted final database read
+357.7 ps, and 106.3 ps of skew for 77.3 ps. Trial 3 is not judged against
+the limits here, since only the extracted final database is: its figures
+on the estimate still fail both limits at SS. Whether the committed stage
+meets 300 ps and 80 ps is open until a layout run from the tree stage on
+reaches extraction.
+
+Trial 3 went on through the route stage's global route and repair
+(``flow/route.tcl`` of this commit, eight threads), and was stopped once its
+``5_1_grt.odb`` was written, at the start of detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout run
+     - trial 3
+   * - global route, before repair: setup SS, hold SS, hold FF
+     - -68.4, +21.5, +5.4 ps
+     - -67.5, +4.1, +0.5 ps
+   * - overflow
+     - 0
+     - 0 (no overflow reported by the incremental routes either)
+   * - after repair: setup SS, hold SS, hold FF, TNS
+     - -1.1, +18.4, +10.0 ps, 0.003 ns
+     - +4.1, +21.0, +10.0 ps, 0

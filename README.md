@@ -45,6 +45,19 @@ and `test-scripts` failed. The layout is therefore not acceptable, and no
 release is cut from it. The run was resumed across commits with the same
 design files, so it would not be a release run either.
 
+The cause is in the clock tree stage: three delay buffers in series on the
+trunk (73.4 ps on every sink) and clock gates hung late or early by an
+estimate. Commit 595e9e8 removes such trunk buffers and makes late clock
+gates SLVT `ICGx2`. A tree-stage trial of it on the layout run's placed
+database read 227.8 to 318.7 ps on the placement estimate, against 298.5 to
+404.8 ps for the layout run's tree on the same estimate, with setup +3.4 ps
+and hold +18.4 ps (SS) and +14.0 ps (FF) after repair; its global route
+with repair left +4.1 ps of setup (the layout run -1.1 ps) with no overflow.
+Only the extracted
+final database is judged, so main's tree is unproven until a layout run from
+the tree stage on reaches extraction (record "Status events into hclk",
+section Clock tree stage change).
+
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
   ``G_j``, in-band -35.3 to -37.6 dB, below release 1.1 on every band, notch
