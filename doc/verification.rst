@@ -109,7 +109,8 @@ model's catalogue of 16 bands, 20 words each (band ``b`` word ``w`` on line
      - groups per start
      - used by
    * - ``workload``
-     - eight tones at 90% of full scale, 4,096 samples, band 7
+     - eight tones at 90% of full scale, 4,096 samples, band 7 with its
+       frequency word raised by 215 (225 Hz)
      - 1
      - 4,096
      - ``workload``
@@ -159,6 +160,19 @@ cosine. Each stretch puts a sum of one slot exactly on a half step in one
 part and one LSB below a half step in the other, with bit 3 set in both
 inputs. Every slot and part thus meets both, and an error of either sign
 moves a code.
+
+The catalogue carriers are multiples of 0.01 cycles per sample, so their
+phases come back to within one fraction step every 25 samples, and a case on
+a catalogue word reads the table at only 2 to 48 of the 256 fractions. The
+interpolation rounds away the low byte of slope times fraction, and a fault
+in that rounding shows only at the fractions that a run reads. The
+``workload`` case therefore raises band 7's frequency word to the nearest
+word above it with which its 4,096 groups read the sine and the cosine of
+every slot at every fraction in every quadrant and with every value of that
+low byte.
+The generator finds the word and writes it on the ninth line of the
+manifest, and the bench writes it as word 0 of the band in place of the
+catalogue's. The loop fields stay those of band 7.
 
 Runs
 ----
@@ -1036,6 +1050,14 @@ The script took 39 minutes with four cores, almost all of it in the
 ten builds of the chip testbench. It was seen to fail on a fault that left its runs
 passing: the 19-word prefetch planted in release 1.1's modulator with the
 six-band store, where no loop field lies in word 19.
+
+The fault ``interpolation_rounding`` (the sine and cosine interpolation
+rounds with 129 instead of 128) came later and was run alone on the RTL of
+commit e301d4f. The unmodified RTL passed ``workload``, and the planted copy
+failed it at group 149, 18 groups after the first mixed sample that the
+fault moves by one LSB in the model (group 131, slot 2). Before the
+``workload`` case raised its frequency word, the same fault passed every
+run.
 
 Hand-off views
 --------------

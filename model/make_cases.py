@@ -4,9 +4,10 @@ Every file is plain hex for $readmemh, one value per line, after a comment line.
 
 tests/cases/bands.hex     320 lines: word w of catalogue band b on line 20b+w (64 bits, lower half = bits 31:0)
 tests/cases/table.hex     256 lines: table entry i, sample in [15:0], slope in [31:16]
-tests/cases/NAME/manifest.hex  8 lines: stream length S, code groups per start L, starts K,
+tests/cases/NAME/manifest.hex  9 lines: stream length S, code groups per start L, starts K,
                           start stride, band from the first sample, band switched to (or FFFFFFFF),
-                          switch group G (or FFFFFFFF), RELEASE.point that G assumes
+                          switch group G (or FFFFFFFF), RELEASE.point that G assumes, frequency
+                          word of the first band (or FFFFFFFF for the catalogue's own)
 tests/cases/NAME/samples.hex   S lines: sample n as {q[15:0], i[15:0]}
 tests/cases/NAME/codes.hex     K*L lines: group m of start k on line k*L+m as {dac_q, dac_i}
 
@@ -130,6 +131,31 @@ def half_step_stretches(values, frequencies, first):
     return hits
 
 
+def sweeping_word(word, groups):
+    """The smallest frequency word from `word` up with which `groups` groups read the sine and the
+    cosine of every slot at every fraction in every quadrant, and with every value of the low byte
+    of slope times fraction, which the interpolation rounds.
+
+    A catalogue carrier is a multiple of 0.01 cycles per sample, so its phase comes back to within
+    one fraction step every 25 samples and reads only a few of the 256 fractions.
+    """
+    _, slopes = nco.split_table(nco.table())
+    steps = 1 << nco.FRACTION_BITS
+    for raise_by in range(1 << 16):
+        candidate = (word + raise_by) & nco.MASK
+        phases = nco.group_phases(np.full(groups, candidate, dtype=np.uint64))
+        complete = True
+        for slot, quarter_shift in itertools.product(range(SLOTS), (0, 1)):
+            quadrant, index, fraction = nco.table_read(phases[:, slot], quarter_shift)
+            if len(np.unique(quadrant * steps + fraction)) < 4 * steps or \
+                    len(np.unique(slopes[index] * fraction % steps)) < steps:
+                complete = False
+                break
+        if complete:
+            return candidate
+    raise ValueError("no frequency word near %08x reads every fraction in %d groups" % (word, groups))
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -137,20 +163,24 @@ def write_hex(path, values, digits):
             handle.write(f"{int(value):0{digits}x}\n")
 
 
-def write_case(root, name, words, length, starts, band, switch_band=None, switch_at=None):
+def write_case(root, name, words, length, starts, band, switch_band=None, switch_at=None, frequency=None):
+    if frequency == NONE:
+        raise ValueError("frequency word FFFFFFFF stands for the catalogue's own in the manifest")
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     size = len(words)
     codes = []
     for start in range(starts):
         stream = [words[(start * STRIDE + n) % size] for n in range(length)]
-        schedule = [(0, band_words(band))]
+        first_words = band_words(band) if frequency is None else [frequency] + band_words(band)[1:]
+        schedule = [(0, first_words)]
         if switch_band is not None:
             schedule.append((switch_at, band_words(switch_band)))
         codes.extend(samarkand.pack_codes(group) for group in samarkand.run(stream, schedule))
     manifest = [size, length, starts, STRIDE, band,
                 NONE if switch_band is None else switch_band,
-                NONE if switch_at is None else switch_at, RELEASE_POINT]
+                NONE if switch_at is None else switch_at, RELEASE_POINT,
+                NONE if frequency is None else frequency]
     write_hex(os.path.join(folder, "manifest.hex"), manifest, 8)
     write_hex(os.path.join(folder, "samples.hex"), words, 8)
     write_hex(os.path.join(folder, "codes.hex"), codes, 8)
@@ -166,10 +196,12 @@ def main():
     write_hex(os.path.join(options.out, "bands.hex"), band_lines, 16)
     write_hex(os.path.join(options.out, "table.hex"), nco.table(), 8)
 
-    # sustained workload: eight tones across the band at 90% of full scale
+    # sustained workload: eight tones across the band at 90% of full scale, on band 7 with its
+    # frequency word raised by the least that reads the table at every fraction (215, or 225 Hz)
     length = 4096
     values = tones(length, spread_bins(length, 8, 1), 0.9 * FULL_SCALE, 11)
-    write_case(options.out, "workload", samarkand.pack_samples(*values), length, 1, band=7)
+    write_case(options.out, "workload", samarkand.pack_samples(*values), length, 1, band=7,
+               frequency=sweeping_word(band_words(7)[0], length))
 
     # restarts: sixteen tones periodic in 1024 samples only, so every start differs
     length = 1024

@@ -56,8 +56,8 @@ def group_phases(frequencies):
     return (accumulator[:, None] + slots[None, :] * frequencies[:, None]) & mask
 
 
-def quadrant_lookup(phase, quarter_shift, samples, slopes):
-    """Magnitude and sign of sin(phase + quarter_shift quarter turns), from the table."""
+def table_read(phase, quarter_shift):
+    """Quadrant, table entry and fraction that sin(phase + quarter_shift quarter turns) reads."""
     phase = (np.asarray(phase, dtype=np.uint64) + np.uint64(quarter_shift << 30)) & np.uint64(MASK)
     quadrant = (phase >> np.uint64(30)).astype(np.int64)
     index = ((phase >> np.uint64(30 - INDEX_BITS)) & np.uint64(TABLE_ENTRIES - 1)).astype(np.int64)
@@ -65,6 +65,12 @@ def quadrant_lookup(phase, quarter_shift, samples, slopes):
     mirrored = (quadrant & 1) == 1
     index = np.where(mirrored, TABLE_ENTRIES - 1 - index, index)
     fraction = np.where(mirrored, (1 << FRACTION_BITS) - 1 - fraction, fraction)
+    return quadrant, index, fraction
+
+
+def quadrant_lookup(phase, quarter_shift, samples, slopes):
+    """Magnitude and sign of sin(phase + quarter_shift quarter turns), from the table."""
+    quadrant, index, fraction = table_read(phase, quarter_shift)
     magnitude = (samples[index] * (1 << FRACTION_BITS) + slopes[index] * fraction
                  + (1 << (FRACTION_BITS - 1))) >> FRACTION_BITS
     negative = quadrant >= 2

@@ -299,7 +299,7 @@ def every_band_has_its_own_case():
     for band in range(16):
         folder = os.path.join(ROOT, "tests", "cases", "bands", "%02d" % band)
         manifest = read_hex(os.path.join(folder, "manifest.hex"))
-        expect(manifest == [512, 512, 1, 256, band, 0xFFFFFFFF, 0xFFFFFFFF, 0x60],
+        expect(manifest == [512, 512, 1, 256, band, 0xFFFFFFFF, 0xFFFFFFFF, 0x60, 0xFFFFFFFF],
                "band %d manifest %s" % (band, manifest))
         samples_i, samples_q = samarkand.unpack_samples(read_hex(os.path.join(folder, "samples.hex")))
         expect(max(np.max(np.abs(samples_i)), np.max(np.abs(samples_q))) == 32767, "band %d not at full scale" % band)

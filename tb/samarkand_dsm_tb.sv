@@ -108,7 +108,7 @@ module samarkand_dsm_tb;
   // case data; band_words holds the model's catalogue, band b word w at 20b + w
   logic [63:0] band_words [CatalogueBands * BandWords];
   logic [31:0] table_entries [256];
-  logic [31:0] manifest [8];
+  logic [31:0] manifest [9];
   logic [31:0] expected [MaxExpected];
   string  case_name = "";
   string  case_root = "tests/cases";
@@ -120,6 +120,7 @@ module samarkand_dsm_tb;
   int     case_switch_band = -1;
   int     case_switch_group = -1;
   int     case_point = ResetPoint;
+  longint case_frequency = -1;
 
   // link settings
   int     release_point = ResetPoint;
@@ -600,7 +601,7 @@ module samarkand_dsm_tb;
     end
     $readmemh({case_root, "/table.hex"}, table_entries);
     $readmemh({folder, "manifest.hex"}, manifest);
-    if (manifest[0] === 32'hDEAD_BEEF || manifest[7] === 32'hDEAD_BEEF) begin
+    if (manifest[0] === 32'hDEAD_BEEF || manifest[8] === 32'hDEAD_BEEF) begin
       fail($sformatf("case %s: manifest.hex is short", name));
       return;
     end
@@ -612,6 +613,7 @@ module samarkand_dsm_tb;
     case_switch_band = manifest[5] == 32'hFFFF_FFFF ? -1 : int'(manifest[5]);
     case_switch_group = manifest[6] == 32'hFFFF_FFFF ? -1 : int'(manifest[6]);
     case_point = int'(manifest[7]);
+    case_frequency = manifest[8] == 32'hFFFF_FFFF ? -1 : longint'(manifest[8]);
     if (case_samples <= 0 || case_samples > MaxSamples || case_samples % 256 != 0 ||
         case_groups <= 0 || case_starts <= 0 || case_groups * case_starts > MaxExpected || case_band > 15) begin
       fail($sformatf("case %s: manifest out of range (S %0d, L %0d, K %0d, band %0d)",
@@ -624,9 +626,9 @@ module samarkand_dsm_tb;
     u_lane1.load({folder, "samples.hex"}, case_samples);
     u_lane2.load({folder, "samples.hex"}, case_samples);
     u_lane3.load({folder, "samples.hex"}, case_samples);
-    note($sformatf("case %s: S %0d, L %0d, K %0d, band %0d, switch to %0d at group %0d, point %0d",
+    note($sformatf("case %s: S %0d, L %0d, K %0d, band %0d, switch to %0d at group %0d, point %0d, frequency word %0h",
                    name, case_samples, case_groups, case_starts, case_band, case_switch_band,
-                   case_switch_group, case_point));
+                   case_switch_group, case_point, case_frequency < 0 ? band_words[BandWords * case_band] : case_frequency));
   endtask
 
   // run entry
@@ -739,12 +741,18 @@ module samarkand_dsm_tb;
     return {16'h5EA5, 8'(word), 8'(~word), 16'h0C1A ^ 16'(word * 77), 8'(word), 8'h3C};
   endfunction
 
+  // a case may give its first band a frequency word of its own
+  function automatic logic [63:0] band_word(input int source, input int word);
+    if (word == 0 && source == case_band && case_frequency >= 0) return 64'(case_frequency);
+    return band_words[BandWords * source + word];
+  endfunction
+
   // catalogue band source into store band band, one burst of 40 halves
   task automatic load_band(input int band, input int source);
     for (int word = 0; word < BandWords; word++) begin
-      u_ahb.beat_data[2 * word] = band_words[BandWords * source + word][31:0];
-      u_ahb.beat_data[2 * word + 1] = band_words[BandWords * source + word][63:32];
-      shadow_image[BandWords * band + word] = band_words[BandWords * source + word];
+      u_ahb.beat_data[2 * word] = band_word(source, word)[31:0];
+      u_ahb.beat_data[2 * word + 1] = band_word(source, word)[63:32];
+      shadow_image[BandWords * band + word] = band_word(source, word);
     end
     burst_write(coef_address(BandWords * band, 0), 2 * BandWords,
                 $sformatf("store band %0d from catalogue band %0d", band, source));
@@ -1284,7 +1292,7 @@ module samarkand_dsm_tb;
 
   task automatic load_band_words(input int band, input int source, input int words);
     for (int word = 0; word < words; word++)
-      write_store_word(BandWords * band + word, band_words[BandWords * source + word],
+      write_store_word(BandWords * band + word, band_word(source, word),
                        $sformatf("store band %0d word %0d", band, word));
   endtask
 
@@ -1292,10 +1300,10 @@ module samarkand_dsm_tb;
     burst_read(coef_address(BandWords * band, 0), 2 * BandWords, what);
     for (int word = 0; word < BandWords; word++) begin
       reads_checked++;
-      if ({u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word]} !== band_words[BandWords * source + word])
+      if ({u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word]} !== band_word(source, word))
         fail($sformatf("%s: store band %0d word %0d (macro word %0d) reads %08h_%08h, expected %016h", what, band, word,
                        BandWords * band + word, u_ahb.beat_data[2 * word + 1], u_ahb.beat_data[2 * word],
-                       band_words[BandWords * source + word]));
+                       band_word(source, word)));
     end
   endtask
 

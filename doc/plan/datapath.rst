@@ -308,7 +308,8 @@ boundary cycle and the mixer and modulator take 12 cycles.
 model's catalogue, the sine table, and the cases, each with a manifest, its
 samples and the expected code groups. A case names catalogue bands, and the
 testbench writes them at store places of its choice (0 to 5). ``workload`` holds eight tones at 90% of full scale in band 7
-for 4096 cycles; ``restarts`` holds four starts, a multiframe apart, of a
+for 4096 cycles, with the band's frequency word raised by 215 so that the
+table is read at every fraction; ``restarts`` holds four starts, a multiframe apart, of a
 1024-sample stream of sixteen tones that repeats only after 1024 samples;
 ``band_switch`` switches from band 13 (carrier -0.16) to band 3 (carrier
 0.14) at group 1935 under two tones at full scale, after a burst of corner
