@@ -112,19 +112,30 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted parasitics
-# Slew and load are repaired only where they are missed: on a round with nothing
-# to repair, repair_design after the setup passes stopped on RSZ-0074 (a routed
-# net whose global route reached one of its two pins). A buffer added here leaves
-# its nets without extracted wires, so the setup passes of such a round are not
-# judged on the extraction read again, only after the route
+# Slew and load are repaired where they come within 5% of their limits, since
+# the rerouted wires and the hold buffers below move them once more. On a round
+# with nothing to repair, repair_design after the setup passes stopped on
+# RSZ-0074 (a routed net whose global route reached one of its two pins), so it
+# runs only on a miss or a near miss. A buffer added here leaves its nets without
+# extracted wires, so the setup passes of such a round are not judged on the
+# extraction read again, only after the route
+set electrical_margin 5
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+proc electrical_near {margin} {
+  expr {[sta::max_slew_check_slack_limit] < $margin / 100.0 || [sta::max_capacitance_check_slack_limit] < $margin / 100.0}
+}
 global_route -start_incremental -resistance_aware
 unset_case_analysis [get_ports scan_mode]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$electrical} {
-  repair_design -slew_margin 5 -cap_margin 5
+set electrical [electrical_misses]
+set repaired [electrical_near $electrical_margin]
+if {$repaired} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
 set_case_analysis 0 [get_ports scan_mode]
-puts "eco: $electrical slew or load misses at the start"
+puts [format "eco: %d slew or load misses at the start, worst slew %.1f%% and load %.1f%% inside their limits" $electrical \
+  [expr {100.0 * [sta::max_slew_check_slack_limit]}] [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
 # The resizer leaves every net that it touches without wires, so its own figure
 # after a repair is too good: in the closure run's second round it ended at
 # +0.3 ps, the extracted wires read again gave -8.8 ps and the rerouted result
@@ -219,13 +230,13 @@ puts "eco: [dict size $flavour_swapped] cells swapped to SLVT for setup, [dict s
 # what flavours leave is repaired by sizing, in passes on the extracted wires
 set last [worst_setup]
 set margin 0.0
-set passes [expr {$last >= 0 ? 0 : ($electrical ? 1 : 4)}]
+set passes [expr {$last >= 0 ? 0 : ($repaired ? 1 : 4)}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   source [file join [file dirname [info script]] slvt_guard.tcl]
   repair_timing -setup -setup_margin $margin -repair_tns 10 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap
   set estimate [worst_setup]
-  if {$electrical} {
+  if {$repaired} {
     puts [format "eco: setup pass at a margin of 0.0 ps, worst slack at slow %.1f ps by the resizer; judged after the route" $estimate]
     break
   }
@@ -243,6 +254,18 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 if {[catch {repair_timing -hold -hold_margin 5} message]} {
   puts "eco: hold repair stopped ($message)"
 }
+
+# a hold buffer takes over a load and its wire, which can break slew or load
+# again on either net
+unset_case_analysis [get_ports scan_mode]
+if {[electrical_near $electrical_margin]} {
+  set repaired 1
+  if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin} message]} {
+    puts "eco: slew and load repair after hold stopped ($message)"
+  }
+}
+set_case_analysis 0 [get_ports scan_mode]
+puts [format "eco: %d slew or load misses after hold repair by the resizer's wires" [electrical_misses]]
 
 # the kit draws each cell alike in its three threshold flavours, apart from the
 # implant layers, so a cell swapped to another flavour keeps its place and its
@@ -344,4 +367,5 @@ set start [open $eco/start.tcl w]
 puts $start [list set start_setup $start_setup]
 puts $start [list set start_hold $start_hold]
 puts $start [list set start_markers $start_markers]
+puts $start [list set start_electrical $electrical]
 close $start

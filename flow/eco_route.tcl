@@ -117,19 +117,27 @@ if {[regexp -all {STA-1651} $text]} {
 }
 report_slack "eco end, extracted"
 report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis [get_ports scan_mode]
+set end_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_mode]
 set end_setup [worst slow max]
 set end_hold [expr {min([worst slow min], [worst fast min])}]
+
+# A round that mends slew or load misses may give up setup margin while setup
+# stays met, since each miss fails sign-off as a setup miss does
 set setup_tolerance 0.1
-set kept [expr {$markers <= $start_markers && $end_setup >= $start_setup - $setup_tolerance && $end_hold >= min(0.0, $start_hold)}]
-puts [format "eco: round from setup %.3f ps, hold %.1f ps, %d markers to setup %.3f ps, hold %.1f ps, %d markers: %s" \
-  $start_setup $start_hold $start_markers $end_setup $end_hold $markers [expr {$kept ? "kept" : "not kept, its start stands"}]]
+set setup_kept [expr {$end_setup >= $start_setup - $setup_tolerance || ($end_electrical < $start_electrical && $end_setup >= 0.0)}]
+set kept [expr {$markers <= $start_markers && $end_electrical <= $start_electrical && $setup_kept && $end_hold >= min(0.0, $start_hold)}]
+puts [format "eco: round from setup %.3f ps, hold %.1f ps, %d markers, %d slew or load misses to setup %.3f ps, hold %.1f ps, %d markers, %d slew or load misses: %s" \
+  $start_setup $start_hold $start_markers $start_electrical $end_setup $end_hold $markers $end_electrical \
+  [expr {$kept ? "kept" : "not kept, its start stands"}]]
 if {$kept} {
   write_markers $markers
 } else {
   file copy -force $::env(ECO_FROM) $::env(ECO_TO)
   write_markers $start_markers
   set stop [open $::env(ECO_TO).stop w]
-  puts $stop [format "not kept: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d to %d markers" \
-    $start_setup $end_setup $start_hold $end_hold $start_markers $markers]
+  puts $stop [format "not kept: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d to %d markers, %d to %d slew or load misses" \
+    $start_setup $end_setup $start_hold $end_hold $start_markers $markers $start_electrical $end_electrical]
   close $stop
 }

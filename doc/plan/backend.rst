@@ -172,7 +172,11 @@ ECO
 
 ``flow/eco.tcl`` runs in three rounds on the routed database. Each round
 reads the database and the SPEF extracted from it at both corners, removes
-the fill, and repairs slew and load only where they are missed. Setup is
+the fill, and repairs slew and load where a pin comes within 5% of its limit
+(320 ps of slew for every cell of the kit). The margin covers the wires that
+the round routes again and the hold buffers that it adds, and a round with
+no pin that close leaves slew and load alone, since ``repair_design`` on a
+routed database with nothing to repair has stopped on ``RSZ-0074``. Setup is
 then repaired by threshold flavour first: every LVT or RVT cell on a path
 under 5 ps at the slow corner takes its SLVT twin, path by path, while the
 SLVT share stays under 30%, and a cell on a path that then holds under 5 ps
@@ -189,8 +193,10 @@ swap their threshold flavour: a pin swap or an added buffer changes a net's
 pins, and its extracted wires no longer fit it. Every read of a SPEF fails
 the stage on ``STA-1651`` (a net whose parasitics name pins it no longer
 has), since no slack read on such a file counts. Hold is then repaired with
-a 5 ps margin, every unchanged cell is locked while the new and resized
-cells are legalized, and the nets of each new, moved or resized cell lose
+a 5 ps margin. A hold buffer takes over a load and its wire, so slew and
+load are repaired once more where a pin then comes within 5% of its limit by
+the resizer's own wires. Every unchanged cell is locked while the new and
+resized cells are legalized, and the nets of each new, moved or resized cell lose
 their wires. A cell left in place in its footprint loses only the nets that
 one of its pins left or joined, such as a load that an added buffer now
 drives. The touched nets are routed again globally.
@@ -205,10 +211,12 @@ with code 3, and the make recipe starts the next attempt, which unroutes
 that net too, up to four attempts. A failed route leaves its session with
 wires half written, so no attempt goes on in it. The round is then
 extracted and timed again. It is kept only when it ends with no more
-router markers than it started with, with setup no more than 0.1 ps worse
-than it started and with no hold miss that it did not start with; otherwise
-its starting database stands as its result, and the rounds after it keep that
-database too, since they would repeat the round exactly. So a round that
+router markers and no more slew or load misses than it started with, with
+setup no more than 0.1 ps worse than it started and with no hold miss that
+it did not start with. A round that mends slew or load misses may give up
+setup margin as long as setup stays met, since sign-off fails on either
+miss. Otherwise its starting database stands as its result, and the rounds
+after it keep that database too, since they would repeat the round exactly. So a round that
 restarted the route and kept markers never reaches sign-off.
 
 The 0.1 ps tolerance is the precision of the slack reports. Rerouting the
