@@ -129,13 +129,13 @@ proc electrical_near {margin} {
 global_route -start_incremental -resistance_aware
 unset_case_analysis [get_ports scan_mode]
 set electrical [electrical_misses]
+puts [format "eco: %d slew or load misses at the start, worst slew %.1f%% and load %.1f%% inside their limits" $electrical \
+  [expr {100.0 * [sta::max_slew_check_slack_limit]}] [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
 set repaired [electrical_near $electrical_margin]
 if {$repaired} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
 set_case_analysis 0 [get_ports scan_mode]
-puts [format "eco: %d slew or load misses at the start, worst slew %.1f%% and load %.1f%% inside their limits" $electrical \
-  [expr {100.0 * [sta::max_slew_check_slack_limit]}] [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
 # The resizer leaves every net that it touches without wires, so its own figure
 # after a repair is too good: in the closure run's second round it ended at
 # +0.3 ps, the extracted wires read again gave -8.8 ps and the rerouted result
