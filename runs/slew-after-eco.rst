@@ -1,0 +1,263 @@
+Slew misses after the ECO
+=========================
+
+A clean run of commit e301d4f (``make signoff`` from an empty ``build/``,
+on two machines) failed sign-off's electrical check on slew, which no row
+of ``signoff/pending`` covered. Its report gave these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pins over 320 ps
+     - worst
+   * - ``slew/func/SS``
+     - 14
+     - 322.3 ps at ``u_config/u_store/_5040_/B`` and ``_4369_/B``
+   * - ``slew/func/FF``
+     - 25
+     - 337.9 ps at ``u_assembler/_1721_/A1`` and ``_1716_/A1``
+   * - ``slew/shift/SS``
+     - 14
+     - 322.3 ps at the same pins as in func
+   * - one more item
+     - not named in the report
+     - not given
+
+The logs and databases of that run are not on this machine. What follows
+was read from the flow scripts of that commit and from a run of the same
+commit made again here.
+
+Nets
+----
+
+Both worst pins are loads of nets that the placement stage buffers. In the
+placed database of the run made here, which repeats the earlier layout
+run's placement exactly (+20.8 ps after three repair passes), they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads
+     - slew at the worst load, placement estimate, SS / FF
+   * - ``u_assembler/net4121``
+     - ``place4122``, ``BUFx10_ASAP7_75t_L``
+     - 65
+     - 161.8 / 150.4 ps (driver 100.5 / 46.5 ps)
+   * - ``u_config/u_store/net5892``
+     - ``place5893``, ``BUFx5_ASAP7_75t_L``
+     - 91
+     - 218.3 / 149.1 ps (driver 199.1 / 108.6 ps)
+
+The wire sets the slew at the far loads: on ``net4121`` the driver's slew at
+FF is under half its slew at SS, while the far load's differs by 11 ps. The
+earlier layout run of the same placement had 28 slew misses on ``net4121``
+at its routed database, up to 361.2 ps; its first ECO round split the net
+with four buffers and was kept (record "Status events into hclk", ECO).
+
+Cause in the ECO stage
+----------------------
+
+The ECO stage of commit e301d4f handled slew and load in three ways that
+let a miss reach sign-off:
+
+1. A round repaired slew and load only when its extraction showed a pin over
+   the limit itself. A pin just under the limit was left alone, and the
+   round's rerouted wires could then take it over.
+2. Hold was repaired after slew and load, and the hold buffers, each of
+   which takes over a load and its wire, were not checked for slew.
+3. A round was judged only on router markers, setup (at most 0.1 ps worse)
+   and hold. A round that mended the slew misses but lost more than 0.1 ps
+   of setup was not kept, its start with the misses stood, and the rounds
+   after it kept that database too. No round was kept or refused for its
+   slew.
+
+Which of these acted in the clean run cannot be told without its logs.
+
+Change
+------
+
+``flow/eco.tcl`` now repairs slew and load where a pin comes within 5% of
+its limit, and again after the hold repair where a pin then comes within
+5% by the resizer's own wires. ``flow/eco_route.tcl`` counts the slew and
+load misses of the round's extraction, with ``scan_mode`` free as in the
+repair. A round that ends with more misses than it started with is not kept.
+A round that ends with fewer may give up setup margin as long as setup
+stays met, since sign-off fails on either miss. The plan's section ECO
+states the rule.
+
+Run made again
+--------------
+
+A clone of commit e301d4f with an empty ``build/`` ran ``make route`` on
+eight cores here (build folder under ``/var/cache``). Every stage repeated
+the figures of the earlier runs of the same scripts: 99,416 synthesized
+cells, +20.8 ps after placement, the tree stage's estimate as in its trial 3,
+global route -67.5 ps and +4.1 ps after repair with hold +21.0 ps (SS) and
++10.0 ps (FF), no overflow. The detailed route converged to 0 markers in
+about 65 minutes.
+
+``signoff run --only electrical`` on the routed database (a copy of the
+configuration with ``files.odb`` pointed at it) gave the clean run's items
+with its figures, and named the fourth:
+
+.. code-block:: text
+
+   fail slew/func/SS: 14 pins over; worst u_config/u_store/_5040_/B 0.3223 ns (at most 0.32)
+   pass slew/func/TT: 0 pins over; worst u_assembler/_1721_/A1 0.3177 ns (at most 0.32)
+   fail slew/func/FF: 25 pins over; worst u_assembler/_1721_/A1 0.3379 ns (at most 0.32)
+   fail slew/shift/SS: 14 pins over; worst u_config/u_store/_5040_/B 0.3223 ns (at most 0.32)
+   fail slew/shift/FF: 25 pins over; worst u_assembler/_1721_/A1 0.3379 ns (at most 0.32)
+
+The ECO stage's own extraction of the same database read the same 39 pins
+with the same slews (337.92 ps at ``u_assembler/_1721_/A1``, 322.28 ps at
+``u_config/u_store/_5040_/B``). The flow's extraction and sign-off's agree
+here, and the final database of the clean run held exactly the routed
+database's slews on both nets: its ECO left them as routed.
+
+.. image:: img/slew-routed.png
+
+The picture is the routed database, drawn by ``scripts/layout_picture.py``.
+``net4121`` spans 35.3 by 10.0 um in the sample assembler under the lane
+buffers, ``net5892`` 9.3 by 16.7 um in the store's column beside the
+modulator.
+
+The build then moved to commit ead5d54 and ran ``make signoff``, which
+started the ECO stage from the routed database. Its first round read the 39
+misses, and ``repair_design`` put 6 buffers on 6 nets, the same repair as
+the stage of commit e301d4f makes, since both run it on a miss. Setup was
++5.3 ps at the start, so no cell changed flavour and no sizing pass ran.
+No pin was then within 5% of a limit by the resizer's wires, so the repair
+after hold did not run. Together with the legalized neighbours, 257 cells
+changed and 12 nets were routed again. (In this run's log the round's first
+line gives the worst slew as 7.0% inside its limit, which is the figure
+after the repair, since that line came after ``repair_design``. Commit
+ef8646d prints it before.)
+
+The round's first route attempt stopped after 40 minutes on ``DRT-1231`` at
+``u_modulator/near_imag[9]$_DFF_P_/SE``, a scan enable pin on a 54-pin net
+(``net6027``) that the round had not touched. The second attempt, with that
+net unrouted too, converged to 0 markers in 38 minutes of detailed route.
+Extracted and timed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round 1
+     - setup, SS
+     - hold, SS / FF
+     - router markers
+     - slew or load misses
+   * - start (routed database)
+     - +5.298 ps
+     - +20.3 / +9.3 ps
+     - 0
+     - 39
+   * - end
+     - +3.276 ps
+     - +20.7 / +8.0 ps
+     - 0
+     - 0
+
+.. code-block:: text
+
+   eco: round from setup 5.298 ps, hold 9.3 ps, 0 markers, 39 slew or load misses
+        to setup 3.276 ps, hold 8.0 ps, 0 markers, 0 slew or load misses: kept
+
+The round mended every slew miss and lost 2.0 ps of setup. The rule of
+commit e301d4f drops a round that loses more than 0.1 ps, so its first
+round, which makes the same repair from the same database, cannot have
+been kept; its start, with the 39 misses, then stood through the later
+rounds, finish and sign-off, which is what the clean run's figures show.
+The changed rule keeps it, since setup stays met.
+
+Sign-off's electrical check on the round's database (the configuration's
+copy pointed at it, ``--only electrical``) passed every item:
+
+.. code-block:: text
+
+   pass slew/func/SS: 0 pins over; worst u_modulator/u_far_lag4/_5901_/B2 0.2975 ns (at most 0.32)
+   pass slew/func/FF: 0 pins over; worst u_modulator/u_far_lag3/_08830_/A1 0.2971 ns (at most 0.32)
+   pass slew/shift/SS: 0 pins over; worst u_modulator/u_far_lag4/_5901_/B2 0.2975 ns (at most 0.32)
+   pass slew/shift/FF: 0 pins over; worst u_modulator/u_far_lag3/_08830_/A1 0.2971 ns (at most 0.32)
+   PASS  electrical   13 of 13 items passed, 497 s
+
+Round 2 found no pin within 5% of a limit (worst slew 7.0% inside) and
+swapped 9 cells to SLVT, which took setup from +3.3 to +7.8 ps with hold
+unchanged (+20.7 ps SS, +8.0 ps FF); with no net to route again, its
+database stands as written.
+
+Round 3 read round 2's database afresh: setup +12.7 ps, hold +20.6 ps (SS)
+and +6.2 ps (FF), no pin within 5% of a limit, and nothing to repair, so its
+database is round 2's. Round 2's own figures after its swaps (+7.8 ps setup,
++8.0 ps hold at FF) thus differ from the fresh read of the same database by
+4.9 and 1.8 ps. The flavour pass judges each swap on the timing of its own
+session, whose hold figure here was 1.8 ps better than the fresh one; the
+pass keeps 5 ps of hold, and the fresh read still holds 6.2 ps, but the
+difference is not explained and is listed as open.
+
+The finish stage read the final database with its own extraction: setup
++12.7 ps at SS, hold +20.6 ps (SS) and +6.2 ps (FF), TNS 0, no slew, load
+or fanout miss, 19,169 um2 of cells at 50%. The project's clock tree check
+(``make clock-tree``) on the final database and its SPEF passed, the first
+layout of the frozen RTL to do so:
+
+.. code-block:: text
+
+   clock     corner   sinks macros      min     mean      max     skew  verdict
+   core_clk  slow     10484     14    212.4    255.7    288.9     76.5  PASS (skew 80, insertion 300)
+   core_clk  fast     10484     14    135.7    170.8    197.3     61.7  PASS (skew 80, insertion 300)
+
+The layout run of the earlier tree stage read 280.4 to 357.7 ps at SS with
+77.3 ps of skew (record "Status events into hclk", Clock tree).
+
+``signoff run --only electrical,slack,clocks`` on the final database (the
+configuration as committed, in the run's checkout):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 588 s
+   PASS  slack        45 of 45 items passed, 589 s
+           pass slew/func/SS: 0 pins over; worst u_modulator/u_far_lag4/_5901_/B2 0.2975 ns (at most 0.32)
+           pass slew/func/FF: 0 pins over; worst u_modulator/u_far_lag3/_08830_/A1 0.2971 ns (at most 0.32)
+           pass setup/func/SS: 0.012677 ns (at least 0)
+           pass hold/func/SS: 0.020585 ns (at least 0)
+           pass hold/func/FF: 0.006155 ns (at least 0)
+           pass setup/shift/SS: 0.14244 ns (at least 0)
+
+The ``clocks`` check of that run had not ended when this record was written.
+
+Since sign-off's electrical check finds nothing under it on this database,
+no row for the slew items stands in ``signoff/pending``.
+
+Still open
+----------
+
+The views, the rest of sign-off, ``backend-checks``, ``test-scripts`` and
+``dft-checks`` had not run on this database when this record was written.
+The run was resumed across commits: e301d4f through the route stage, then
+ead5d54, whose ECO stage differs from the committed one (ef8646d) only in
+the place of one printed line. It is not a release run. Round 2's
+in-session figures after its flavour swaps differ from the fresh read of
+the same database (above), which is not explained.
+
+Interpolation rounding fault
+----------------------------
+
+A one-bit change of the table interpolation's rounding constant in
+``rtl/slot_mixer.sv`` (``8'h80`` to ``8'h81``) passed every bench run. It
+moves an interpolated sine or cosine by one LSB only where slope times
+fraction is 127 modulo 256. The catalogue carriers are multiples of 0.01
+cycles per sample, so a case on a catalogue word reads the table at only 2
+to 48 of the 256 fractions, and over every committed case the model met
+that point at no table read. The ``workload`` case now raises band 7's
+frequency word by 215 to the nearest word with which its 4,096 groups read
+every fraction and every low byte of slope times fraction (Verification,
+section Cases). On the changed RTL ``workload`` fails at group 149; the
+unchanged RTL passes all 11 runs in 34.6 s. ``signoff run --only
+lock,design,bench,mutants,coverage`` on commit 58269cd passed every part:
+bench 19 of 19 items, coverage 99.58% of lines and 99.12% of branches,
+mutants 29 of 30 and 19 of 20. The planted fault
+``interpolation_rounding`` is in ``tests/faults/faults.list``.

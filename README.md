@@ -53,10 +53,26 @@ database read 227.8 to 318.7 ps on the placement estimate, against 298.5 to
 404.8 ps for the layout run's tree on the same estimate, with setup +3.4 ps
 and hold +18.4 ps (SS) and +14.0 ps (FF) after repair; its global route
 with repair left +4.1 ps of setup (the layout run -1.1 ps) with no overflow.
-Only the extracted
-final database is judged, so main's tree is unproven until a layout run from
-the tree stage on reaches extraction (record "Status events into hclk",
-section Clock tree stage change).
+A layout run of that tree stage (commit e301d4f's scripts through the route
+stage, the ECO stage of commit ead5d54) reached the final database, where
+the project's clock tree check passes: the core clock reaches its sinks in 212.4 to 288.9 ps at
+SS, with 76.5 ps of skew (record "Slew misses after the ECO").
+
+A clean run of commit e301d4f, which carries that tree stage, failed
+sign-off's electrical check on slew in both modes: 14 pins over the 320 ps
+limit at SS (worst 322.3 ps) and 25 at FF (worst 337.9 ps), on loads of two
+nets that the placement stage buffers. Made again here, the routed database
+holds exactly those misses. The ECO stage's first round mends them all, but
+it costs 2.0 ps of setup (+5.3 to +3.3 ps), and the stage of that commit
+kept no round that lost more than 0.1 ps, so the misses went on to sign-off.
+The stage now keeps a round that mends slew or load misses while setup
+stays met and adds none, repairs slew and load within 5% of their limits,
+and repairs them again after its hold repair. With it, sign-off's
+electrical and slack checks pass on the final database of that layout run
+(worst slew 297.5 ps, setup +12.7 ps at SS, hold +20.6 ps at SS and +6.2 ps
+at FF); the other sign-off checks, the views and the project's other
+scripts had not run on it when this was written (record "Slew misses after
+the ECO").
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
@@ -75,6 +91,12 @@ section Clock tree stage change).
   coverage (99.6% of lines, 99.1% of branches) and mutants (29 of 30 and 19
   of 20, the two survivors equivalent) pass in `make test`; two survivors of
   the earlier draw got better tests (record "Status events into hclk").
+* Closed: a one-LSB fault in the sine table interpolation's rounding passed
+  every bench run, since the catalogue carriers read the table at only 2 to
+  48 of its 256 fractions. The `workload` case now raises its band's
+  frequency word so that it reads every fraction, and fails on that fault
+  (record "Slew misses after the ECO", section Interpolation rounding
+  fault).
 * Open: a layout of the frozen RTL that meets every target, and release
   1.2. The layout run missed the core clock's insertion cap (above). It left +20.8 ps after placement (gate 25 ps), +3.5 ps after the tree
   and -1.1 ps after the global-route repair with no overflow, and routed with
@@ -119,7 +141,7 @@ tree).
 | lane and fabric clocks | 0 ps or better | met in both modes at every corner | same | met in both modes at every corner |
 | latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts, on the RTL and on the final netlist | sign-off bench and gatesim, `make restart-report`, `release-1.1` | 29 cycles, spread 0; gatesim 22 of 22 on both netlists |
 | throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload`, `release-1.1` | 1.0000 in, 4.0000 out |
-| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` | **missed**: core 280.4 to 357.7 ps at SS (extracted), skew 77.3 ps; 183.3 to 239.8 ps at FF, skew 56.5 ps; lanes at most 87.2 ps, skew at most 11.8 ps |
+| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` | **missed**: core 280.4 to 357.7 ps at SS (extracted), skew 77.3 ps; 183.3 to 239.8 ps at FF, skew 56.5 ps; lanes at most 87.2 ps, skew at most 11.8 ps. With the changed tree stage (`slew-after-eco`): core 212.4 to 288.9 ps at SS, skew 76.5 ps; 135.7 to 197.3 ps at FF, skew 61.7 ps; check passes |
 | Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 203.8 ps and 135.1 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `release-1.1` | at most 206.1 ps and 117.3 ps |
 | static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 2.22%, VSS 2.46% | sign-off `ir`, `release-1.1` | VDD 2.05%, VSS 2.24% (21 bumps a rail) |
 | SLVT share | at most 32% of cells | 26.6% of 78,874 cells | `scripts/slvt_share.tcl`, `release-1.1` | 21.7% of 110,571 cells |
@@ -132,7 +154,7 @@ tree).
 | netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 (175 of 34,002 compare points rest on 20,000 random cycles) |
 | scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` | 16 chains, 2,157 shift cycles at 10 ns |
 | no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` | passes on the RTL and the final netlist |
-| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers |
+| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers; **missed** in the clean run of commit e301d4f: slew 337.9 ps at FF, 322.3 ps at SS. With the changed ECO stage (`slew-after-eco`): electrical passes, worst slew 297.5 ps |
 | hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` | every view read back, check passes |
 
 ## RTL freeze
