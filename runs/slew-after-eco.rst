@@ -74,7 +74,7 @@ let a miss reach sign-off:
    after it kept that database too. No round was kept or refused for its
    slew.
 
-Which of these acted in the clean run cannot be told without its logs.
+The run made again below shows that the third acted in the clean run.
 
 Change
 ------
