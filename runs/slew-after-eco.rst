@@ -226,8 +226,10 @@ configuration as committed, in the run's checkout):
            pass hold/func/SS: 0.020585 ns (at least 0)
            pass hold/func/FF: 0.006155 ns (at least 0)
            pass setup/shift/SS: 0.14244 ns (at least 0)
+   PASS  clocks       40 of 40 items passed, 1266 s
 
-The ``clocks`` check of that run had not ended when this record was written.
+Sign-off's clock figures on this database: skew 71.3 ps, mean latency
+236.4 ps, clock slew at typical 22.9 ps; hold at TT +13.9 ps.
 
 Since sign-off's electrical check finds nothing under it on this database,
 no row for the slew items stands in ``signoff/pending``.

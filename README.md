@@ -68,9 +68,9 @@ kept no round that lost more than 0.1 ps, so the misses went on to sign-off.
 The stage now keeps a round that mends slew or load misses while setup
 stays met and adds none, repairs slew and load within 5% of their limits,
 and repairs them again after its hold repair. With it, sign-off's
-electrical and slack checks pass on the final database of that layout run
-(worst slew 297.5 ps, setup +12.7 ps at SS, hold +20.6 ps at SS and +6.2 ps
-at FF); the other sign-off checks, the views and the project's other
+electrical, slack and clocks checks pass on the final database of that
+layout run (worst slew 297.5 ps, setup +12.7 ps at SS, hold +20.6 ps at SS
+and +6.2 ps at FF); the other sign-off checks and the project's other
 scripts had not run on it when this was written (record "Slew misses after
 the ECO").
 
