@@ -346,11 +346,12 @@ foreach name [lsort -unique $touched] {
 }
 puts "eco: $swapped cells swapped to another threshold flavour in place, $changed new, moved or changed cells, $rerouted nets routed again"
 
-# with no net to route again (nothing repaired, or flavour swaps alone) the routed
-# database stands as it is, since a detailed route after an incremental global route
-# routes every net again from its guides
+# With no net to route again (nothing repaired, or flavour swaps alone) the routed
+# database stands as it is. The incremental global route is left open: ending it
+# takes the wires off every net of a swapped cell, which left 31 nets open in the
+# GDS when a round swapped 9 cells and routed nothing. A swapped cell's pins are
+# drawn as before, so its wires still fit
 if {$changed == 0} {
-  global_route -end_incremental -resistance_aware
   report_slack "eco end, no net routed again"
   write_db $::env(ECO_TO)
   write_markers $start_markers
