@@ -314,12 +314,12 @@ column.
      - not measured
      - ``status-events.rst``
    * - commit e301d4f made again from an empty ``build/`` through the route stage, then the ECO stage of commit ead5d54
-     - final database; sign-off electrical, slack and clocks only, all pass; the project's clock tree check passes (core_clk 212.4 to 288.9 ps at SS, skew 76.5 ps)
+     - final database with 31 nets left without wires by ECO round 2 (sign-off lvs fails); sign-off electrical passes on round 1's database; the project's clock tree check passes (core_clk 212.4 to 288.9 ps at SS, skew 76.5 ps)
      - 99,416 synthesized
      - +20.8 placed, -67.5 global route, +4.1 repaired, +5.3 routed and extracted, +3.3 ECO round 1, +12.7 final
      - 0.0 (final)
-     - +20.6 SS, +6.2 FF (final)
+     - +20.6 SS, +6.2 FF (final, 31 nets unwired)
      - 0
-     - 0 router markers; 39 slew misses on the routed database (sign-off: 14 pins at SS, 25 at FF), none on the final
+     - 0 router markers; 39 slew misses on the routed database (sign-off: 14 pins at SS, 25 at FF), none on round 1's
      - 19,169 cells (final)
      - ``slew-after-eco.rst``

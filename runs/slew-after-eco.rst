@@ -190,19 +190,23 @@ unchanged (+20.7 ps SS, +8.0 ps FF); with no net to route again, its
 database stands as written.
 
 Round 3 read round 2's database afresh: setup +12.7 ps, hold +20.6 ps (SS)
-and +6.2 ps (FF), no pin within 5% of a limit, and nothing to repair, so its
-database is round 2's. Round 2's own figures after its swaps (+7.8 ps setup,
-+8.0 ps hold at FF) thus differ from the fresh read of the same database by
-4.9 and 1.8 ps. The flavour pass judges each swap on the timing of its own
-session, whose hold figure here was 1.8 ps better than the fresh one; the
-pass keeps 5 ps of hold, and the fresh read still holds 6.2 ps, but the
-difference is not explained and is listed as open.
+and +6.2 ps (FF), against +7.8 ps and +8.0 ps in round 2's own session.
+The difference has a cause that sign-off's lvs check then showed (below):
+round 2 ended the incremental global route before writing its database,
+and that takes the wires off every net of a cell whose master changed. Its
+9 swaps left 31 signal nets without wires (round 1's database has none),
+which round 3 and the finish stage timed without parasitics. On round 1's
+database, a net keeps its wire after ``swapMaster`` until
+``global_route -end_incremental``, and the kit's three flavours of every
+cell have the same size and pin shapes (they differ only in implant
+layers), so commit 5f85afd writes such a round's database without ending
+the incremental route. That commit has not run.
 
 The finish stage read the final database with its own extraction: setup
-+12.7 ps at SS, hold +20.6 ps (SS) and +6.2 ps (FF), TNS 0, no slew, load
-or fanout miss, 19,169 um2 of cells at 50%. The project's clock tree check
-(``make clock-tree``) on the final database and its SPEF passed, the first
-layout of the frozen RTL to do so:
++12.7 ps at SS, hold +20.6 ps (SS) and +6.2 ps (FF), no slew, load or
+fanout miss. These figures leave out the 31 nets without wires. The
+project's clock tree check (``make clock-tree``) on the final database and
+its SPEF passed; the clock nets kept their wires:
 
 .. code-block:: text
 
@@ -213,37 +217,34 @@ layout of the frozen RTL to do so:
 The layout run of the earlier tree stage read 280.4 to 357.7 ps at SS with
 77.3 ps of skew (record "Status events into hclk", Clock tree).
 
-``signoff run --only electrical,slack,clocks`` on the final database (the
-configuration as committed, in the run's checkout):
+``signoff run --only electrical,slack,clocks`` on the final database passed
+electrical (13 of 13, worst slew 297.5 ps), slack (45 of 45, setup
++12.7 ps at SS, hold +6.2 ps at FF) and clocks (40 of 40, skew 71.3 ps),
+but on the same 31 nets without wires, so only the electrical check on
+round 1's database above counts for the slew items. The sign-off part of
+``make signoff`` then failed lvs on them:
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 588 s
-   PASS  slack        45 of 45 items passed, 589 s
-           pass slew/func/SS: 0 pins over; worst u_modulator/u_far_lag4/_5901_/B2 0.2975 ns (at most 0.32)
-           pass slew/func/FF: 0 pins over; worst u_modulator/u_far_lag3/_08830_/A1 0.2971 ns (at most 0.32)
-           pass setup/func/SS: 0.012677 ns (at least 0)
-           pass hold/func/SS: 0.020585 ns (at least 0)
-           pass hold/func/FF: 0.006155 ns (at least 0)
-           pass setup/shift/SS: 0.14244 ns (at least 0)
-   PASS  clocks       40 of 40 items passed, 1266 s
+   FAIL  lvs          6 of 7 items passed, 498 s
+           fail opens: 31 of 111099 nets open: u_modulator/_01285_ (u_modulator/far_q[100]$_SDFF_PP0_/QN
+           on M1 at 140.789 108.234 um does not reach u_modulator/_10642_/A), ... and 26 more
 
-Sign-off's clock figures on this database: skew 71.3 ps, mean latency
-236.4 ps, clock slew at typical 22.9 ps; hold at TT +13.9 ps.
-
-Since sign-off's electrical check finds nothing under it on this database,
-no row for the slew items stands in ``signoff/pending``.
+Each open net has a pin on a cell that round 2 swapped, for example
+``u_modulator/far_q[82]$_SDFF_PP1_`` and ``u_modulator/u_far_lag2/_12427_``.
+The final database of this run is therefore not acceptable. Since
+sign-off's electrical check found nothing under the slew row on round 1's
+database, whose nets are all routed, no row for the slew items stands in
+``signoff/pending``.
 
 Still open
 ----------
 
-The views, the rest of sign-off, ``backend-checks``, ``test-scripts`` and
-``dft-checks`` had not run on this database when this record was written.
-The run was resumed across commits: e301d4f through the route stage, then
-ead5d54, whose ECO stage differs from the committed one (ef8646d) only in
-the place of one printed line. It is not a release run. Round 2's
-in-session figures after its flavour swaps differ from the fresh read of
-the same database (above), which is not explained.
+No layout with commit 5f85afd's ECO stage has run; until one reaches
+sign-off, main has no acceptable layout. This run's other sign-off checks,
+``backend-checks``, ``test-scripts`` and ``dft-checks`` had not ended when
+this record was written. The run was resumed across commits: e301d4f
+through the route stage, then ead5d54. It is not a release run.
 
 Interpolation rounding fault
 ----------------------------

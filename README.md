@@ -54,8 +54,8 @@ database read 227.8 to 318.7 ps on the placement estimate, against 298.5 to
 and hold +18.4 ps (SS) and +14.0 ps (FF) after repair; its global route
 with repair left +4.1 ps of setup (the layout run -1.1 ps) with no overflow.
 A layout run of that tree stage (commit e301d4f's scripts through the route
-stage, the ECO stage of commit ead5d54) reached the final database, where
-the project's clock tree check passes: the core clock reaches its sinks in 212.4 to 288.9 ps at
+stage, the ECO stage of commit ead5d54) reached a final database, which has
+31 open nets (below), where the project's clock tree check passes: the core clock reaches its sinks in 212.4 to 288.9 ps at
 SS, with 76.5 ps of skew (record "Slew misses after the ECO").
 
 A clean run of commit e301d4f, which carries that tree stage, failed
@@ -67,12 +67,13 @@ it costs 2.0 ps of setup (+5.3 to +3.3 ps), and the stage of that commit
 kept no round that lost more than 0.1 ps, so the misses went on to sign-off.
 The stage now keeps a round that mends slew or load misses while setup
 stays met and adds none, repairs slew and load within 5% of their limits,
-and repairs them again after its hold repair. With it, sign-off's
-electrical, slack and clocks checks pass on the final database of that
-layout run (worst slew 297.5 ps, setup +12.7 ps at SS, hold +20.6 ps at SS
-and +6.2 ps at FF); the other sign-off checks and the project's other
-scripts had not run on it when this was written (record "Slew misses after
-the ECO").
+and repairs them again after its hold repair. With it, the first round is
+kept, and sign-off's electrical check passes on its database (worst slew
+297.5 ps). The final database of that run is not acceptable: the second
+round swapped 9 cells to SLVT with no net to route, and ending its
+incremental global route took the wires off 31 nets, which sign-off's lvs
+check found open. Commit 5f85afd keeps those wires; no layout has run with
+it (record "Slew misses after the ECO").
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
@@ -154,7 +155,7 @@ tree).
 | netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 (175 of 34,002 compare points rest on 20,000 random cycles) |
 | scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` | 16 chains, 2,157 shift cycles at 10 ns |
 | no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` | passes on the RTL and the final netlist |
-| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers; **missed** in the clean run of commit e301d4f: slew 337.9 ps at FF, 322.3 ps at SS. With the changed ECO stage (`slew-after-eco`): electrical passes, worst slew 297.5 ps |
+| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers; **missed** in the clean run of commit e301d4f: slew 337.9 ps at FF, 322.3 ps at SS. With the changed ECO stage (`slew-after-eco`): electrical passes on the first round's database, worst slew 297.5 ps; the final database of that run has 31 open nets (lvs fails) |
 | hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` | every view read back, check passes |
 
 ## RTL freeze
