@@ -3,7 +3,7 @@ set build $::env(BACKEND_BUILD)
 set eco $::env(ECO_DIR)
 file mkdir $eco
 # what an earlier run of this round left for its route stage (flow/eco_route.tcl)
-file delete -force $eco/start.tcl $eco/5_3_eco_unrouted.odb $eco/access_nets.txt
+file delete -force $eco/start.tcl $eco/swaps.tcl $eco/5_3_eco_unrouted.odb $eco/access_nets.txt
 
 # a round after one that was not kept starts from the same database and would
 # repeat it exactly, so it keeps that database and stops too
@@ -347,13 +347,18 @@ foreach name [lsort -unique $touched] {
 puts "eco: $swapped cells swapped to another threshold flavour in place, $changed new, moved or changed cells, $rerouted nets routed again"
 
 # With no net to route again (nothing repaired, or flavour swaps alone) the routed
-# database stands as it is. The incremental global route is left open: ending it
-# takes the wires off every net of a swapped cell, which left 31 nets open in the
-# GDS when a round swapped 9 cells and routed nothing. A swapped cell's pins are
-# drawn as before, so its wires still fit
+# database stands with the swaps alone. By now the incremental global route has
+# taken the wires off every net of a swapped cell, which left 31 nets open in the
+# GDS when a round swapped 9 cells and routed nothing, so the route session makes
+# the swaps again on the round's starting database, where no global route runs.
+# A swapped cell's pins are drawn as before, so its wires still fit
 if {$changed == 0} {
   report_slack "eco end, no net routed again"
-  write_db $::env(ECO_TO)
+  set channel [open $eco/swaps.tcl w]
+  foreach name [dict keys $flavour_swapped] {
+    puts $channel [list $name [[[$block findInst $name] getMaster] getName]]
+  }
+  close $channel
   write_markers $start_markers
   exit
 }

@@ -6,6 +6,20 @@ set eco $::env(ECO_DIR)
 # flow/eco.tcl. That stage writes the repaired database with the touched nets
 # unrouted (their global-route guides are in it) and the round's starting
 # figures; where it wrote neither, it has written the round's database itself
+if {[file exists $eco/swaps.tcl]} {
+  read_db $::env(ECO_FROM)
+  set block [ord::get_db_block]
+  set channel [open $eco/swaps.tcl]
+  set swaps [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach swap $swaps {
+    lassign $swap name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  write_db $::env(ECO_TO)
+  puts "eco route: the round routed no net again; [llength $swaps] flavour swaps made on its starting database"
+  exit
+}
 if {![file exists $eco/start.tcl]} {
   puts "eco route: the round routed no net again, so its database stands as flow/eco.tcl wrote it"
   exit

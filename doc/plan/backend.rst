@@ -199,11 +199,12 @@ the resizer's own wires. Every unchanged cell is locked while the new and
 resized cells are legalized, and the nets of each new, moved or resized cell lose
 their wires. A cell left in place in its footprint loses only the nets that
 one of its pins left or joined, such as a load that an added buffer now
-drives. The touched nets are routed again globally. Ending the incremental
+drives. The touched nets are routed again globally. The incremental
 global route takes the wires off every net of a cell whose master changed,
-a flavour swap included, so a round that routes nothing leaves it open and
-writes its database with every wire in place; a round with nets to route
-lets the detailed route take those nets too.
+a flavour swap included, and the detailed route then takes those nets too.
+A round with flavour swaps alone routes nothing, so its route session
+makes the same swaps again on the round's starting database, where no
+global route runs, and every wire stays in place.
 
 The detailed route and the round's judgement run in ``flow/eco_route.tcl``,
 each attempt in a session of its own from the database with the touched
