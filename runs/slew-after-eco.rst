@@ -195,12 +195,17 @@ The difference has a cause that sign-off's lvs check then showed (below):
 round 2 ended the incremental global route before writing its database,
 and that takes the wires off every net of a cell whose master changed. Its
 9 swaps left 31 signal nets without wires (round 1's database has none),
-which round 3 and the finish stage timed without parasitics. On round 1's
-database, a net keeps its wire after ``swapMaster`` until
-``global_route -end_incremental``, and the kit's three flavours of every
-cell have the same size and pin shapes (they differ only in implant
-layers), so commit 5f85afd writes such a round's database without ending
-the incremental route. That commit has not run.
+which round 3 and the finish stage timed without parasitics. The kit's three flavours of every cell have the same size and pin shapes
+(they differ only in implant layers), so the wires still fit a swapped cell.
+Commit 5f85afd wrote such a round's database without ending the incremental
+route; run again as round 2 on round 1's database, it still left the same
+31 nets without wires, since the resizer's own updates of the incremental
+route had taken them off already. Commit 88948f0 makes a round with
+swaps alone write the swaps to a file, and its route session makes them
+again on the round's starting database, where no global route runs.
+Run so as round 2 on round 1's database (its scripts in a folder of their
+own), the round made the same 9 swaps and left 0 signal nets without wires.
+No layout has run through the rest of the flow with it.
 
 The finish stage read the final database with its own extraction: setup
 +12.7 ps at SS, hold +20.6 ps (SS) and +6.2 ps (FF), no slew, load or

@@ -72,8 +72,10 @@ kept, and sign-off's electrical check passes on its database (worst slew
 297.5 ps). The final database of that run is not acceptable: the second
 round swapped 9 cells to SLVT with no net to route, and ending its
 incremental global route took the wires off 31 nets, which sign-off's lvs
-check found open. Commit 5f85afd keeps those wires; no layout has run with
-it (record "Slew misses after the ECO").
+check found open. Commit 88948f0 makes such a round's swaps on its starting
+database, which run as round 2 on round 1's database left every net wired;
+no layout has run through the rest of the flow with it (record "Slew
+misses after the ECO").
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
   all 16 catalogue bands (three in-band zeros and the notch zero on every
