@@ -245,7 +245,7 @@ database, whose nets are all routed, no row for the slew items stands in
 Still open
 ----------
 
-No layout with commit 5f85afd's ECO stage has run; until one reaches
+No layout with commit 88948f0's ECO stage has run; until one reaches
 sign-off, main has no acceptable layout. This run's other sign-off checks,
 ``backend-checks``, ``test-scripts`` and ``dft-checks`` had not ended when
 this record was written. The run was resumed across commits: e301d4f
