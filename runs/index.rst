@@ -6,7 +6,7 @@ corner on ``core_clk`` (SS, 0.63 V, 5% derate, 27 ps uncertainty) with
 placement parasitics; hold is the worst hold slack where the run reports it.
 Overflow and DRC count are those of global routing and of the detailed
 router's markers. ``runs/signoff.csv`` holds the main figures of the last
-whole sign-off run, written by ``signoff run --record`` (the status handshake's layout run, SIGNOFF OPEN; release run 1.1's are in its release commit 5238922). Area is the cell area with macros. Each record is named in the last
+whole sign-off run, written by ``signoff run --record`` (main's layout run with the ECO stage of commit 88948f0, SIGNOFF OPEN; release run 1.1's are in its release commit 5238922). Area is the cell area with macros. Each record is named in the last
 column.
 
 .. list-table::
@@ -321,5 +321,15 @@ column.
      - +20.6 SS, +6.2 FF (final, 31 nets unwired)
      - 0
      - 0 router markers; 39 slew misses on the routed database (sign-off: 14 pins at SS, 25 at FF), none on round 1's
+     - 19,169 cells (final)
+     - ``slew-after-eco.rst``
+   * - main's layout run with the ECO stage of commit 88948f0 (checkout of eb183ef; the stages through route as built from commit e301d4f, equal in content)
+     - sign-off: SIGNOFF OPEN (goals: die area, pending), no check failed; ``make signoff`` every part passed; the project's clock tree check passes (core_clk 212.4 to 288.9 ps at SS, skew 76.5 ps)
+     - 99,416 synthesized
+     - +20.8 placed, -67.5 global route, +4.1 repaired, +5.3 routed and extracted, +3.3 ECO round 1, +7.8 round 2, +7.8 final
+     - 0.0 (final)
+     - +20.7 SS, +8.0 FF (final, func); +6.1 FF (shift)
+     - 0
+     - 0 router markers; sign-off drc, lvs (0 of 111,099 nets open), routing and electrical (worst slew 297.5 ps) pass
      - 19,169 cells (final)
      - ``slew-after-eco.rst``

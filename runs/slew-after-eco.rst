@@ -205,7 +205,8 @@ swaps alone write the swaps to a file, and its route session makes them
 again on the round's starting database, where no global route runs.
 Run so as round 2 on round 1's database (its scripts in a folder of their
 own), the round made the same 9 swaps and left 0 signal nets without wires.
-No layout has run through the rest of the flow with it.
+Section "Layout run with the ECO stage of commit 88948f0" carries it
+through sign-off.
 
 The finish stage read the final database with its own extraction: setup
 +12.7 ps at SS, hold +20.6 ps (SS) and +6.2 ps (FF), no slew, load or
@@ -242,14 +243,121 @@ sign-off's electrical check found nothing under the slew row on round 1's
 database, whose nets are all routed, no row for the slew items stands in
 ``signoff/pending``.
 
+Layout run with the ECO stage of commit 88948f0
+-----------------------------------------------
+
+The same build folder, with a clone of commit eb183ef (which carries the
+ECO stage of commit 88948f0) at the checkout's former path, ran
+``taskset -c 0-7 make signoff SIGNOFF_ARGS="--record -j 14"``. The content
+stamps of synthesis, floorplan, placement, tree and route matched that
+commit's files, so those stages stood as built above from commit e301d4f;
+the ECO stamp differed, and the stage ran again from the routed database,
+then finish, views and every part of sign-off. Times are at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+     - route
+     - setup, SS
+     - hold, SS / FF
+     - slew or load misses
+   * - 1
+     - 6 buffers on 6 nets; 257 changed cells, 12 nets routed again
+     - attempt 1 stopped on ``DRT-1231`` at ``u_modulator/near_imag[9]/SE``
+       (42 min); attempt 2 with ``net6027`` unrouted, 0 markers (41 min)
+     - +5.298 to +3.276 ps: kept
+     - +20.3 / +9.3 to +20.7 / +8.0 ps
+     - 39 to 0
+   * - 2
+     - 9 cells to SLVT, no net to route
+     - the 9 swaps made on round 1's database, no route
+     - +7.8 ps
+     - +20.7 / +8.0 ps
+     - 0
+   * - 3
+     - nothing
+     - none
+     - +7.8 ps
+     - +20.7 / +8.0 ps
+     - 0
+
+Round 1 repeated the run above exactly. Round 3 read round 2's database at
+the figures of round 2's own session (+7.8 ps, +8.0 ps at FF), where the
+run above read +12.7 and +6.2 ps on nets without wires. The finish stage
+read +7.8 ps setup at SS, +20.7 ps hold at SS and +8.0 ps at FF. The ECO,
+finish and views took 2 h 15 min.
+
+``signoff run`` ended SIGNOFF OPEN: 27 checks passed, ``goals`` is open on
+the die-area row of ``signoff/pending`` (38,883 against 32,249 um2), and no
+check failed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  electrical   13 of 13 items passed, 1588 s
+   PASS  slack        45 of 45 items passed, 1599 s
+   PASS  clocks       40 of 40 items passed, 2134 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 38883 (at most 32249) [open: ...]
+   SIGNOFF OPEN samarkand_dsm (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - lvs opens
+     - 0 of 111,099 nets open
+   * - slew, worst
+     - 297.5 ps at SS, 297.1 ps at FF (limit 320), 0 pins over in both modes
+   * - capacitance, worst
+     - 16.95 fF at FF (limit 23.04)
+   * - setup, func
+     - +7.8 ps at SS (``u_modulator/held_digits_i[7]`` to ``far_i[131]``)
+   * - hold, func
+     - +20.7 ps SS, +13.9 ps TT, +8.0 ps FF
+   * - shift
+     - setup +142.4 ps at SS; hold +6.1 ps at FF (``scan_in[6]``)
+   * - static IR drop
+     - VDD 2.05%, VSS 2.24% (limit 3%)
+   * - power
+     - 86.13 mW (workload, func, SS)
+   * - cells, wire
+     - 110,868 placed, 15,087 um2; 535,937 um of wire, 0 router markers
+   * - coverage, mutants
+     - 99.58% of lines, 99.12% of branches; 29 of 30 and 19 of 20
+   * - gatesim, equiv, rtl
+     - 22 of 22, 6 of 6, 7 of 7 (176 of 34,002 compare points rest on
+       20,000 random cycles, as the check notes)
+
+``runs/signoff.csv`` holds this run's figures. The project's scripts on the
+final database (``backend-checks``): clock tree PASS (core_clk 212.4 to
+288.9 ps at SS, skew 76.5 ps; 135.7 to 197.3 ps at FF, skew 61.7 ps; lane
+clocks at most 87.2 ps, skew at most 11.8 ps), Gray buses PASS (at most
+205.0 ps, spread at most 112.9 ps), SLVT 21.6% of 110,868 cells, 56.9% of
+the L, views check PASS (timing model against flat timing at slow, typical
+and fast). ``test-scripts``: every script passed on the final database and
+failed on its planted bad input. ``dft-checks``: the reset check passes on
+the final netlist and fails on its bad input; 16 chains shift (2,157 shift
+cycles at 10 ns), and a chain cut at one flop fails alone. ``make signoff``
+ended with every part passed (3 h 52 min in all).
+
+.. image:: img/slew-after-eco-final.png
+
+The picture is the final database of this run (``make picture``, the
+README's picture as well).
+
 Still open
 ----------
 
-No layout with commit 88948f0's ECO stage has run; until one reaches
-sign-off, main has no acceptable layout. This run's other sign-off checks,
-``backend-checks``, ``test-scripts`` and ``dft-checks`` had not ended when
-this record was written. The run was resumed across commits: e301d4f
-through the route stage, then ead5d54. It is not a release run.
+The run was resumed by content stamps: the stages through route were built
+by commit e301d4f's files, equal in content to commit eb183ef's, and the
+rest by eb183ef. It is not one uninterrupted run from an empty ``build/``,
+so it is no release run, and release 1.2 is not cut. Each ECO route attempt
+walks the whole die (about 40 minutes), and the ``DRT-1231`` retry costs a
+full attempt. The die area stays over its goal (pending row).
 
 Interpolation rounding fault
 ----------------------------
