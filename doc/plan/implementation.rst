@@ -536,7 +536,10 @@ ungated registers, and a gate whose registers come more than 8 ps late
 becomes an SLVT ``ICGx2``. Stronger gates made the gates farthest from their
 tap later, since their larger input loads the long wire. A gate that comes
 early stays: the band field registers launch into the loop, and delaying
-their gate to the mean left 503 setup misses before repair against 316.
+their gate to the mean left 503 setup misses before repair against 316. With
+these changes the final database of run record "Slew misses after the ECO"
+(section Layout run with the ECO stage of commit 88948f0) reads 212.4 to
+288.9 ps at SS with 76.5 ps of skew.
 
 The modulator's one-cycle recursion has a branch of its own: its 868 ungated
 registers (those that start a path into the digit registers, and the far

@@ -32,49 +32,29 @@ last column, those of main's layout run.
 
 Main carries the fourth-order loop and the status handshake, and is not
 signed off. Its RTL is frozen at commit e9292f5 and synthesizes to 99,416
-cells. Its layout run (record "Status events into hclk") reached the final
-database and views: setup +7.6 ps at SS, hold +19.4 ps at SS and +6.6 ps at
-FF, 0 router markers, no slew or load miss. Its sign-off (`make signoff
-SIGNOFF_ARGS=--record`, resumed by content stamps at commit f3ff706) ended
-SIGNOFF OPEN: 27 checks passed and `goals` is open on the die-area row of
-`signoff/pending`; `runs/signoff.csv` holds its figures. The project's own
-clock tree check failed on that layout: the core clock reaches its sinks in
-280.4 to 357.7 ps at SS, over the plan's 300 ps budget and the
-specification's 350 ps cap, so `make signoff` ended with `backend-checks`
-and `test-scripts` failed. The layout is therefore not acceptable, and no
-release is cut from it. The run was resumed across commits with the same
-design files, so it would not be a release run either.
+cells. Its layout run (record "Slew misses after the ECO", section Layout
+run with the ECO stage of commit 88948f0) reached the final database and
+views: setup +7.8 ps at SS, hold +20.7 ps at SS and +8.0 ps at FF in func,
+0 router markers, no slew or load miss (worst slew 297.5 ps against 320),
+no open net. `make signoff SIGNOFF_ARGS="--record -j 14"` ended with every
+part passed. Its `signoff run` gave SIGNOFF OPEN: 27 checks passed, none
+failed, and `goals` is open on the die-area row of `signoff/pending`;
+`runs/signoff.csv` holds its figures. The project's clock tree check passes
+(core clock 212.4 to 288.9 ps at SS, skew 76.5 ps), as do the Gray bus,
+SLVT, utilization, views, scan shift and reset checks, each of which also
+failed on its planted bad input. The run was resumed by content stamps:
+the stages through route were built by commit e301d4f's files, equal in
+content to main's, and the ECO stage onward by commit eb183ef. It is
+therefore not a release run, and no release is cut from it.
 
-The cause is in the clock tree stage: three delay buffers in series on the
-trunk (73.4 ps on every sink) and clock gates hung late or early by an
-estimate. Commit 595e9e8 removes such trunk buffers and makes late clock
-gates SLVT `ICGx2`. A tree-stage trial of it on the layout run's placed
-database read 227.8 to 318.7 ps on the placement estimate, against 298.5 to
-404.8 ps for the layout run's tree on the same estimate, with setup +3.4 ps
-and hold +18.4 ps (SS) and +14.0 ps (FF) after repair; its global route
-with repair left +4.1 ps of setup (the layout run -1.1 ps) with no overflow.
-A layout run of that tree stage (commit e301d4f's scripts through the route
-stage, the ECO stage of commit ead5d54) reached a final database, which has
-31 open nets (below), where the project's clock tree check passes: the core clock reaches its sinks in 212.4 to 288.9 ps at
-SS, with 76.5 ps of skew (record "Slew misses after the ECO").
-
-A clean run of commit e301d4f, which carries that tree stage, failed
-sign-off's electrical check on slew in both modes: 14 pins over the 320 ps
-limit at SS (worst 322.3 ps) and 25 at FF (worst 337.9 ps), on loads of two
-nets that the placement stage buffers. Made again here, the routed database
-holds exactly those misses. The ECO stage's first round mends them all, but
-it costs 2.0 ps of setup (+5.3 to +3.3 ps), and the stage of that commit
-kept no round that lost more than 0.1 ps, so the misses went on to sign-off.
-The stage now keeps a round that mends slew or load misses while setup
-stays met and adds none, repairs slew and load within 5% of their limits,
-and repairs them again after its hold repair. With it, the first round is
-kept, and sign-off's electrical check passes on its database (worst slew
-297.5 ps). The final database of that run is not acceptable: the second
-round swapped 9 cells to SLVT with no net to route, and ending its
-incremental global route took the wires off 31 nets, which sign-off's lvs
-check found open. Commit 88948f0 makes such a round's swaps on its starting
-database, which run as round 2 on round 1's database left every net wired;
-no layout has run through the rest of the flow with it (record "Slew
+The ECO stage keeps a round that mends slew or load misses while setup
+stays met and adds none, repairs slew and load within 5% of their limits
+and again after its hold repair, and makes a round of flavour swaps alone
+on the round's starting database, so that every net keeps its wires (plan,
+section ECO). On the routed database of this layout, sign-off's electrical
+check reads 14 slew misses at SS (worst 322.3 ps) and 25 at FF (worst
+337.9 ps) on loads of two nets that the placement stage buffers; the ECO
+stage's first round mends them all for 2.0 ps of setup (record "Slew
 misses after the ECO").
 
 * Closed: the loop's model meets every target of the plan's "Loop order" on
@@ -100,30 +80,25 @@ misses after the ECO").
   frequency word so that it reads every fraction, and fails on that fault
   (record "Slew misses after the ECO", section Interpolation rounding
   fault).
-* Open: a layout of the frozen RTL that meets every target, and release
-  1.2. The layout run missed the core clock's insertion cap (above). It left +20.8 ps after placement (gate 25 ps), +3.5 ps after the tree
-  and -1.1 ps after the global-route repair with no overflow, and routed with
-  0 router markers; extracted, the routed database read -9.2 ps at SS and
-  28 slew misses on one net of the sample assembler. The ECO stage (commit
-  dd63aa7) now repairs setup by threshold flavour first, which keeps every
-  wire, and routes only the nets whose pins changed: its first round split
-  the slew net and swapped 21 cells, routed 8 nets in two attempts (the
-  first stopped on DRT-1231 at an untouched pin) and was kept at +7.6 ps;
-  rounds 2 and 3 found nothing to repair. Each route attempt still walks the
-  whole die (about 70 minutes at eight threads). The loss from placement
-  to the global route comes from one far stage net of 76 loads, not from
-  the loop (record "Status events into hclk").
-  The L at 53% from the frozen netlist has a bounding box of 38,883 um2
-  against the specification's goal of 32,249 um2, which predates the loop
-  and is listed in `signoff/pending`.
+* Open: release 1.2. The layout of the frozen RTL meets every target but
+  the die-area goal: the L at 53% from the frozen netlist has a bounding
+  box of 38,883 um2 against the specification's goal of 32,249 um2, which
+  predates the loop and is listed in `signoff/pending`. A release needs one
+  uninterrupted `make signoff` from an empty `build/`, about 7 h at eight
+  threads on this machine (2 h 52 min to the routed database and 3 h 52 min
+  from there in the runs of record "Slew misses after the ECO"). The
+  placement stage leaves +20.8 ps against its gate of 25 ps. Each ECO route
+  attempt walks the whole die (about 40 minutes), and a route attempt that
+  stops on DRT-1231 at a pin the round did not touch costs a full attempt.
 
 Findings on release 1.1 fixed on main: the timing model at `hresp` (the
 output tables are now timed on the layout; on release 1.1's database the
 views check passes, record "Timing model at hresp", while the views handed
 off with release 1.1 keep the miss of 8.5 to 11.8 ps); `make signoff` runs
-every part to its end; an ECO round is kept within 0.1 ps of its start's
-setup; the clock tree stage no longer mirrors cells, which made two runs of
-one commit part after the tree (record "Repeatability").
+every part to its end; an ECO round that loses more than 0.1 ps of setup
+is kept only where it mends slew or load misses and setup stays met;
+the clock tree stage no longer mirrors cells, which made two runs of one
+commit part after the tree (record "Repeatability").
 
 Releases are made so: `make signoff SIGNOFF_ARGS=--record` runs from a
 fresh clone of the candidate commit with an empty `build/`; the record
@@ -135,29 +110,29 @@ figures with the release's own record.
 Targets against measured results. Figures come from the runs named (records
 in `runs/`, with their commits); a figure that rests on the typical-only
 macro views is an estimate. The last column is main's layout run and its
-sign-off (record "Status events into hclk", sections Sign-off and Clock
-tree).
+sign-off (record "Slew misses after the ECO", section Layout run with the
+ECO stage of commit 88948f0).
 
-| target | specification | release 1.1, measured | run | main, layout run of commit e9292f5 (not signed off) |
+| target | specification | release 1.1, measured | run | main, layout run of commit eb183ef (RTL of e9292f5; not signed off) |
 | --- | --- | --- | --- | --- |
-| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup +20.1 ps at SS in func (modulator loop), hold +20.1 ps SS, +3.0 ps FF; shift mode setup +185.7 ps | `release-1.1`, commit bb0bdbf | setup +7.6 ps at SS in func (modulator loop), hold +19.4 ps SS, +12.0 ps TT, +6.6 ps FF; shift mode setup +141.9 ps |
+| core clock at SS with OCV, signed off | 0 ps or better, setup and hold, both modes, every corner | setup +20.1 ps at SS in func (modulator loop), hold +20.1 ps SS, +3.0 ps FF; shift mode setup +185.7 ps | `release-1.1`, commit bb0bdbf | setup +7.8 ps at SS in func (modulator loop), hold +20.7 ps SS, +13.9 ps TT, +8.0 ps FF; shift mode setup +142.4 ps, hold +6.1 ps FF |
 | lane and fabric clocks | 0 ps or better | met in both modes at every corner | same | met in both modes at every corner |
 | latency from release to the DAC port | fixed, at most 56 core cycles | 29 cycles in every run, spread 0 over twenty restarts, on the RTL and on the final netlist | sign-off bench and gatesim, `make restart-report`, `release-1.1` | 29 cycles, spread 0; gatesim 22 of 22 on both netlists |
 | throughput | 1 sample in, 4 out per cycle | 1.0000 in, 4.0000 out | bench `workload`, `release-1.1` | 1.0000 in, 4.0000 out |
-| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` | **missed**: core 280.4 to 357.7 ps at SS (extracted), skew 77.3 ps; 183.3 to 239.8 ps at FF, skew 56.5 ps; lanes at most 87.2 ps, skew at most 11.8 ps. With the changed tree stage (`slew-after-eco`): core 212.4 to 288.9 ps at SS, skew 76.5 ps; 135.7 to 197.3 ps at FF, skew 61.7 ps; check passes |
-| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 203.8 ps and 135.1 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `release-1.1` | at most 206.1 ps and 117.3 ps |
+| clock skew and insertion | 80 ps skew, 350 ps insertion (core budget 300 ps) | core 208.0 to 266.5 ps, skew 58.5 ps at SS (extracted), 50.5 ps at FF; lanes at most 74.1 ps, skew at most 10.1 ps | `scripts/clock_tree_report.tcl`, `release-1.1` | core 212.4 to 288.9 ps at SS (extracted), skew 76.5 ps; 135.7 to 197.3 ps at FF, skew 61.7 ps; lanes at most 87.2 ps, skew at most 11.8 ps |
+| Gray pointer buses | 700 ps launch to capture, 150 ps spread | at most 203.8 ps and 135.1 ps, every bus both ways | `scripts/gray_bus_table.tcl`, `release-1.1` | at most 205.0 ps and 112.9 ps |
 | static IR drop at SS, bumps every 40 um per rail | 3% per rail | VDD 2.22%, VSS 2.46% | sign-off `ir`, `release-1.1` | VDD 2.05%, VSS 2.24% (21 bumps a rail) |
-| SLVT share | at most 32% of cells | 26.6% of 78,874 cells | `scripts/slvt_share.tcl`, `release-1.1` | 21.7% of 110,571 cells |
-| utilization | 53% of the L to start | 53.1% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `release-1.1` | 56.8% of the L routed, with the tree, repair and hold buffers |
+| SLVT share | at most 32% of cells | 26.6% of 78,874 cells | `scripts/slvt_share.tcl`, `release-1.1` | 21.6% of 110,868 cells |
+| utilization | 53% of the L to start | 53.1% sized; 55.7% routed with the tree, repair and hold buffers | floorplan; `scripts/utilization.tcl`, `release-1.1` | 56.9% of the L routed, with the tree, repair and hold buffers |
 | die area | within the goal of 32,249 um2 | 30,599 um2 bounding box (200.232 x 152.820 um less a 66.744 x 51.030 um notch) | sign-off `die_area_um2`, `release-1.1` | **over the goal** (pending row): 38,883 um2 bounding box (225.720 x 172.260 um less a 75.222 x 57.510 um notch) |
 | size | about 50,000 instances (estimate); planned size the measured count of each unit | 73,664 synthesized cells at 23 taps, the smallest accepted count; within 1.5 times the planned size | sign-off `size`, `release-1.1` | 99,402 synthesized cells as `size` counts them, 94,258 without buffers and ties; planned 100,000 |
 | modulator | fourth order, notch by cross-coupling, signed-digit coefficients, truncated bits re-injected | release 1.1: two in-band zeros and the notch, -27.9 to -35.5 dB in band. Main: three in-band zeros and the notch on every band, -35.3 to -37.6 dB in band, notch -18.1 to -24.8 dB, six bands a store | `model/modulator.py`, commit 476573a; record `fourth-order-loop` | the "Main" figures of the release column; the RTL matches the model bit for bit in the `bands` run |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | sign-off `coverage`, `release-1.1` | 99.58% of lines, 99.12% of branches |
 | mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | sign-off `mutants`, `release-1.1` | 29 of 30, 19 of 20 |
-| netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 (175 of 34,002 compare points rest on 20,000 random cycles) |
+| netlist simulation and equivalence | the bench passes on both netlists; netlists equal to each other and to the RTL | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (7,652 of 7,829 registers' next states proved, the rest as the check notes) | sign-off, `release-1.1` | gatesim 22 of 22, equiv 6 of 6, rtl 7 of 7 (176 of 34,002 compare points rest on 20,000 random cycles) |
 | scan shift through every chain | every chain shifts a pattern | 16 chains, 1,505 shift cycles at 10 ns | `scripts/scan_shift.sh`, `release-1.1` | 16 chains, 2,157 shift cycles at 10 ns |
 | no control output unknown after reset | four-state check | passes on the RTL and the synthesized netlist | `scripts/reset_xcheck.sh`, `release-1.1` | passes on the RTL and the final netlist |
-| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers; **missed** in the clean run of commit e301d4f: slew 337.9 ps at FF, 322.3 ps at SS. With the changed ECO stage (`slew-after-eco`): electrical passes on the first round's database, worst slew 297.5 ps; the final database of that run has 31 open nets (lvs fails) |
+| DRC, LVS, routing, slew, crossings | no violation | all pass, 0 router markers | sign-off, `release-1.1` | all pass, 0 router markers, 0 of 111,099 nets open, worst slew 297.5 ps at SS and 297.1 ps at FF |
 | hand-off views | every view read back; timing model within 5 ps of flat timing without derates | release 1.1's views: missed at `hresp` clock-to-output, 8.5 to 11.8 ps below flat. Written again from the same database with commit b785d9f: every output within 0.3 ps, check passes | `make views-check`, `release-1.1`, `views-hresp` | every view read back, check passes |
 
 ## RTL freeze
